@@ -123,3 +123,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 950
+
+# outline at RTL freeze: a 3,236.32 x 2,030.08 um die, 46% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 6570000
