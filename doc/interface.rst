@@ -479,7 +479,10 @@ Registers
 The registers are 32 bits wide at word addresses. Bits not listed read 0 and
 ignore writes. An address not listed reads 0, ignores writes and does not
 raise ``apb_pslverr``. Every access crosses to the core clock, so a transfer
-takes several ``pclk`` cycles with ``apb_pready`` low.
+takes several ``pclk`` cycles with ``apb_pready`` low. A ``MEM_DATA`` read
+spends four core cycles between the cycle in which its macro port is granted
+and the cycle in which its word reaches the APB side: one to read the macro,
+one to capture the word beside it, one to select it and one to return it.
 
 .. list-table::
    :header-rows: 1

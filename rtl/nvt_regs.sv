@@ -89,10 +89,12 @@ module nvt_regs #(
   logic        grant;
   logic        read_latched;
   logic        read_captured;
+  logic        read_selected;
   logic [95:0]  hist_capture;
   logic [127:0] stats_capture;
   logic [15:0]  class_capture;
   logic [31:0] memory_rdata;
+  logic [31:0] memory_word;
 
   // Decode the command
   assign word           = cmd_addr[11:2];
@@ -331,6 +333,7 @@ module nvt_regs #(
       mem_pending   <= 1'b0;
       read_latched  <= 1'b0;
       read_captured <= 1'b0;
+      read_selected <= 1'b0;
     end else begin
       if (memory_start) begin
         mem_pending <= 1'b1;
@@ -339,6 +342,7 @@ module nvt_regs #(
       end
       read_latched  <= grant && !mem_we;
       read_captured <= read_latched;
+      read_selected <= read_captured;
     end
   end
 
@@ -416,18 +420,34 @@ module nvt_regs #(
     end
   end
 
+  // Register the selected word
+  // The capture registers sit at macros on both long edges of the die, so the selection
+  // gets a cycle of its own ahead of the register read-back mux.
+  logic memory_clk;
+
+  nvt_clock_gate u_memory_gate (
+    .clk          (clk),
+    .enable       (read_captured),
+    .test_enable  (scan_en),
+    .gated_clk    (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
+    memory_word <= memory_rdata;
+  end
+
   // Return read data
   logic rdata_clk;
 
   nvt_clock_gate u_rdata_gate (
     .clk          (clk),
-    .enable       (cmd_valid || read_captured),
+    .enable       (cmd_valid || read_selected),
     .test_enable  (scan_en),
     .gated_clk    (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    cmd_rdata <= read_captured ? memory_rdata : register_rdata;
+    cmd_rdata <= read_selected ? memory_word : register_rdata;
   end
 
   // Answer the command
@@ -436,7 +456,7 @@ module nvt_regs #(
       cmd_done <= 1'b0;
       cmd_err  <= 1'b0;
     end else begin
-      cmd_done <= (cmd_valid && !memory_start) || (grant && mem_we) || read_captured;
+      cmd_done <= (cmd_valid && !memory_start) || (grant && mem_we) || read_selected;
       cmd_err  <= cmd_valid && word == WORD_MEM_DATA && mem_error;
     end
   end
