@@ -323,11 +323,15 @@ high.
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist for a starting utilization
-of 46%, counted as the floorplan tool counts it. At ``TAPS`` = 1 the cells
-take 292,936 um2 and the ten macros 2,682,854 um2, so the core needs
-2,975,790 / 0.46 = 6,469,000 um2. At 1.6:1 that is a core of 3,216 by
-2,010 um, and a die of 3,236 by 2,030 um with a 10 um margin.
+The outline is fixed: a die of 3,236.32 by 2,030.08 um (6,569,950 um2) with a
+10 um margin around a core of 3,216.32 by 2,010.08 um. It was derived once,
+at RTL freeze, from the synthesized netlist at ``TAPS`` = 1 for a starting
+utilization of 46% at 1.6:1, counted as the floorplan tool counts it. The
+cells took 292,936 um2 and the ten macros 2,682,854 um2, so the core needed
+2,975,790 / 0.46 = 6,469,000 um2. The flow takes the die from
+``flow/config.tcl`` and no longer sizes it from each synthesis, so a later
+RTL change moves neither the outline nor the pins, and ``make
+check-floorplan`` fails on any other die.
 
 .. code-block:: none
 
@@ -359,11 +363,29 @@ before global placement and released for legalization. Signals route on
 met1 to met4, the east and west pins on met3 and the north and south pins
 on met2.
 
-The power grid runs met1 rails, met4 vertical straps and met5 horizontal
-straps at a 27.2 um pitch, with the met5 straps crossing the macros to reach
-their met4 supply pins. The straps end at the west and east core edges,
-where the parent's ring meets them, and the sign-off configuration takes
-those ends as the feed points for the static IR-drop analysis.
+The power grid runs met1 rails, met4 vertical straps at a 54.28 um pitch and
+met5 horizontal straps at a 27.2 um pitch, 1.6 um wide, with the met5 straps
+crossing the macros to reach their met4 supply pins. The straps end at the
+west and east core edges, where the parent's ring meets them, and the
+sign-off configuration takes those ends as the feed points for the static
+IR-drop analysis.
+
+The met5 straps carry the current from the edges to the middle of the die,
+so their pitch sets nearly all of the drop. With both pitches at 27.2 um the
+sign-off run measured 0.365% on VDD and 0.376% on VSS at 130.7 mW, against
+the specification's 3%. The met4 straps only carry a row's current from a
+met1 rail to the nearest met5 strap. A rail between two met4 straps a pitch
+*p* apart, fed from both ends, drops *j r p*\ :sup:`2`/8, where a rail of
+0.48 um met1 has *r* = 0.26 ohm/um and carries *j* = 3 x 10\ :sup:`-8` A/um at
+130 mW over the core. At 54.28 um that is 3 uV, or 0.0002% of the supply, so
+the met4 pitch is not set by the drop. It is set by the channels: every
+60 um channel between macros must hold a whole met4 strap, or the rails of
+the rows in that channel have no strap to reach, and 54.28 um (twice the
+earlier pitch, on the same offset) is the widest multiple that does. The
+met4 straps and their via stacks took tracks from the LLR bus and the
+east-edge paths, and the wider pitch returns half of them. The met5 pitch
+stays at 27.2 um, so the drop stays near 0.4%. An ECO that added 10% to the
+power would add about 0.04 points, far inside the 3% budget.
 
 RTL freeze
 ----------
@@ -377,6 +399,23 @@ registers) and ten macros. The cells take 292,936 um2 and the macros
 floorplan log). The outline is therefore a die of 3,236.32 by 2,030.08 um.
 
 Any later change to the RTL needs a reason from a report, a review case or
-a failing test, and the reason is recorded with the change. A change asked
+a failing test, and the reason is recorded with the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - module
+     - change
+     - reason
+   * - ``nvt_regs``
+     - a register stage (``memory_word``) between the selection of the
+       captured SRAM word and the read-back mux, one more core cycle for an
+       APB memory read
+     - the first sign-off run missed setup by 0.349 ns at ss_100C_1v60 on
+       five endpoints of ``cmd_rdata``, from ``g_capture_512x32[0].stats_word``
+       across the die through the word selection and the register read-back
+       mux, 12.0 ns of data path and 1.05 ns of clock skew against it
+       (``runs/06_first_signoff.rst``) A change asked
 for after sign-off is made as an ECO on the routed database, with the RTL
 change kept as a patch in ``eco/``.

@@ -11,8 +11,10 @@ set build_dir [setting BUILD_DIR build/$design_name]
 set kit_dir [setting KIT_DIR build/kit]
 set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lib_dir [setting CELL_LIB_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib]
+set tech_lef [setting TECH_LEF $platform_dir/lef/sky130_fd_sc_hd.tlef]
+set layer_rc [setting LAYER_RC $platform_dir/setRC.tcl]
+set rcx_rules [setting RCX_RULES $platform_dir/rcx_patterns.rules]
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
@@ -32,6 +34,9 @@ set abc_load_ff 5
 set tie_cell sky130_fd_sc_hd__conb_1
 
 # floorplan
+# The outline is fixed at RTL freeze (doc/plan.rst, "Floorplan").
+set die_width 3236.32
+set die_height 2030.08
 set core_utilization 0.46
 set core_aspect 1.6
 set die_margin 10.0
@@ -54,7 +59,7 @@ set pclk_chain 7
 # power grid
 set rail_width 0.48
 set strap_width 1.6
-set met4_pitch 27.14
+set met4_pitch 54.28
 set met4_offset 13.57
 set met5_pitch 27.2
 set met5_offset 13.6

@@ -6,23 +6,6 @@ read_db $build_dir/[setting FINISH_SOURCE 8_drt].odb
 set block [ord::get_db_block]
 set_layer_parasitics
 
-# Rename the scan port buffers and their chain nets. OpenSTA finds no instance or net named like
-# scan_in[6]_buffer in a SPEF, so 32 nets on them went without parasitics in sign-off.
-set renamed 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(scan_(?:in|out))\[(\d+)\]_buffer$} [$inst getName] -> port bit]} {
-        if {![$inst rename ${port}_${bit}_buffer]} { error "finish: cannot rename [$inst getName]" }
-        incr renamed
-    }
-}
-foreach net [$block getNets] {
-    if {[regexp {^(scan_(?:in|out))\[(\d+)\]_chain$} [$net getName] -> port bit]} {
-        if {![$net rename ${port}_${bit}_chain]} { error "finish: cannot rename [$net getName]" }
-        incr renamed
-    }
-}
-puts "finish: $renamed scan buffers and nets renamed"
-
 # database, DEF and netlist under the names that sign-off reads
 write_checkpoint 6_final
 write_def $build_dir/6_final.def
@@ -40,7 +23,7 @@ exec klayout -zz -r flow/stream_gds.py \
     -rd png_file=$report_dir/route.png >@ stdout 2>@ stderr
 
 # extract and report both modes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
 set stage 6_final
 set parasitics_source "extracted parasitics at nominal RC"

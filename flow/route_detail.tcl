@@ -40,7 +40,7 @@ puts "route_detail: $markers DRC markers, $antennas antenna violations"
 write_checkpoint 8_drt
 
 # extract and report both modes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_drt.spef
 set stage 8_drt
 set parasitics_source "extracted parasitics at nominal RC"

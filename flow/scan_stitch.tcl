@@ -106,11 +106,12 @@ if {[llength $chains] != $scan_chains} {
 # connect the chains
 # Put a buffer between a scan port and the chain, placed just inside the core beside the port,
 # as buffer_ports did for every other port. It skipped these, which were unused or tied so far.
-proc port_buffer {name input output} {
+proc port_buffer {name port input output} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::port_buffer_cell] ${name}_buffer]
+    if {$buffer eq "NULL"} { error "scan_stitch: cannot create ${name}_buffer" }
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
-    set pin [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    set pin [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
     set core [$::block getCoreArea]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
@@ -124,13 +125,18 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set in_name "scan_in\[$index\]"
     set out_name "scan_out\[$index\]"
 
+    # Name the port buffers and chain nets without brackets. OpenSTA finds no instance or net
+    # named like scan_in[6]_buffer in a SPEF, so such nets go without parasitics in sign-off.
+    set in_label scan_in_$index
+    set out_label scan_out_$index
+
     # feed the first flip-flop from its port
     set in_net [[$block findBTerm $in_name] getNet]
     if {[llength [$in_net getITerms]]} {
         error "scan_stitch: $in_name already drives logic"
     }
-    set source [odb::dbNet_create $block ${in_name}_chain]
-    port_buffer $in_name $in_net $source
+    set source [odb::dbNet_create $block ${in_label}_chain]
+    port_buffer $in_label $in_name $in_net $source
 
     foreach inst $chain {
         # The net between synchronizer stages is kept from repair; lift that while it gains its
@@ -151,7 +157,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         }
         odb::dbInst_destroy $tie
     }
-    port_buffer $out_name $source $out_net
+    port_buffer $out_label $out_name $source $out_net
 
     puts $report "chain $index [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
     puts "scan_stitch: chain $index, [llength $chain] flip-flops"

@@ -47,7 +47,7 @@ proc read_mode_constraints {mode} {
 }
 
 proc set_layer_parasitics {} {
-    source $::platform_dir/setRC.tcl
+    source $::layer_rc
 }
 
 proc set_stage_dont_use {} {

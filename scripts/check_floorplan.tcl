@@ -17,6 +17,7 @@ proc miss {message} {
 proc microns {value} { expr {double($value) / $::dbu} }
 
 # targets of the plan
+set target_die {3236.32 2030.08}
 set target_utilization 0.46
 set target_aspect 1.6
 set target_chains 8
@@ -34,12 +35,14 @@ set orientation_rules {
 }
 
 # settings of the flow
-if {$core_utilization != $target_utilization} { miss "flow setting core_utilization is $core_utilization" }
-if {$core_aspect != $target_aspect} { miss "flow setting core_aspect is $core_aspect" }
+if {[list $die_width $die_height] ne $target_die} { miss "flow setting of the die is $die_width x $die_height" }
 if {$scan_chains != $target_chains} { miss "flow setting scan_chains is $scan_chains" }
 if {$signal_layers ne "met1-$target_top_layer"} { miss "flow setting signal_layers is $signal_layers" }
 
 # outline and starting utilization
+set die [$block getDieArea]
+set die_size [list [format %.2f [microns [$die dx]]] [format %.2f [microns [$die dy]]]]
+if {$die_size ne $target_die} { miss "die [join $die_size { x }] um, not the frozen [join $target_die { x }] um" }
 set core [$block getCoreArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
