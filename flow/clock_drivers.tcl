@@ -33,15 +33,19 @@ proc split_clock_net {net master} {
     }
 }
 
-# Upsize the clock buffers whose nets miss the slew limit at the slow corner, or sink_limit where
-# they clock registers, and split a net that
-# still misses it on the largest buffer. Delay cells keep their size, since their delay is what
+# Upsize the clock buffers and clock gates whose nets miss the slew limit at the slow corner, or
+# sink_limit where they clock registers, and split a net that still misses it on the largest
+# buffer. Delay cells keep their size, since their delay is what
 # the chain wants. Extracted parasitics stay valid for a resized driver but not for a split net,
 # so an ECO passes an empty refresh and no split.
 proc size_clock_drivers {limit label {refresh {estimate_parasitics -placement}} {allow_split 1} {sink_limit ""}} {
     if {$sink_limit eq ""} { set sink_limit $limit }
     set ladder {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
         sky130_fd_sc_hd__clkbuf_16}
+    set gate_ladders {
+        {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+        {sky130_fd_sc_hd__dlclkp_1 sky130_fd_sc_hd__dlclkp_2 sky130_fd_sc_hd__dlclkp_4}
+    }
     set db [ord::get_db]
     for {set round 1} {$round <= 4} {incr round} {
         set sized 0
@@ -64,8 +68,14 @@ proc size_clock_drivers {limit label {refresh {estimate_parasitics -placement}} 
             }
             if {$worst <= $net_limit} continue
             set inst [$driver getInst]
-            set step [lsearch $ladder [[$inst getMaster] getName]]
-            if {$step >= 0 && $step < [llength $ladder] - 1} {
+            set master [[$inst getMaster] getName]
+            set step [lsearch $ladder $master]
+            set gate_ladder [lsearch -inline $gate_ladders *$master*]
+            set gate_step [lsearch $gate_ladder $master]
+            if {$gate_step >= 0 && $gate_step < [llength $gate_ladder] - 1} {
+                $inst swapMaster [$db findMaster [lindex $gate_ladder [expr {$gate_step + 1}]]]
+                incr sized
+            } elseif {$step >= 0 && $step < [llength $ladder] - 1} {
                 $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]]
                 incr sized
             } elseif {$allow_split && $step == [llength $ladder] - 1 && $fanout > 1} {
