@@ -90,8 +90,8 @@ $(eval $(call stage,3_pdn,pdn,2_floorplan,))
 $(eval $(call stage,4_gpl,place_global,3_pdn,flow/sync_pairs.tcl flow/capture_cells.tcl flow/fanout_trees.tcl \
     flow/scan_stitch.tcl $(BUILD)/1_synth.sync $(CONSTRAINTS)))
 $(eval $(call stage,5_dpl,place_detail,4_gpl,$(CONSTRAINTS)))
-$(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl))
-$(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl))
+$(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_drivers.tcl flow/clock_chains.tcl))
+$(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
 $(eval $(call stage,6_final,finish,8_drt,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
@@ -172,12 +172,15 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # continuous integration
 # The function checks and the flow through global placement share no files, so they run side by side.
-ci: ci-function ci-early
+ci: ci-function ci-early ci-early-eco
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6
 
 ci-early: ci-place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_gpl.odb --out build/signoff/ci-early -j 6
+
+# kit update, ECO level and hand-off views
+-include flow/kit_update.mk flow/handoff.mk
 
 FORCE:

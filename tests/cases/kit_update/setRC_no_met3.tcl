@@ -1,0 +1,8 @@
+# Bad input for tests/kit_update_fail.sh: no set_layer_rc for met3
+set_layer_rc -layer li1 -capacitance 1.5e-04 -resistance 7.2e-02
+set_layer_rc -layer met1 -capacitance 1.7e-04 -resistance 8.9e-04
+set_layer_rc -layer met2 -capacitance 1.4e-04 -resistance 8.9e-04
+set_layer_rc -layer met4 -capacitance 1.5e-04 -resistance 1.6e-04
+set_layer_rc -layer met5 -capacitance 1.5e-04 -resistance 1.8e-05
+set_wire_rc -signal -layer met1
+set_wire_rc -clock -layer met3
