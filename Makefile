@@ -31,7 +31,7 @@ MODES := func shift
 STAGES := 2_floorplan 3_pdn 4_gpl 5_dpl
 
 .PHONY: all synth floorplan pdn place cts route eco final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
-    check-clocks check-utilization own-checks signoff kit FORCE
+    check-clocks check-utilization kit-cost own-checks signoff kit FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -43,6 +43,9 @@ route: $(BUILD)/8_drt.odb
 eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 kit: $(KIT_VIEWS)
+
+# kit update, ECO level and hand-off views
+-include flow/kit_update.mk flow/handoff.mk
 
 # content stamps
 # A stamp holds the sha256 of a step's inputs and settings and is rewritten only when that sum
@@ -151,6 +154,10 @@ check-clocks: $(ODB) $(SPEF)
 check-utilization: $(ODB)
 	THREADS=$(CHECK_THREADS) ODB=$(ODB) $(OPENROAD) scripts/check_utilization.tcl
 
+# setup slack of the edge paths with the installed and the raised extraction rules
+kit-cost: $(ODB) $(KIT_UPDATE_VIEWS)
+	THREADS=$(CHECK_THREADS) ODB=$(ODB) $(OPENROAD) scripts/kit_cost.tcl 2>&1 | { grep -E '^kit_cost: |ERROR|Error' || true; }
+
 # Every own check runs even after one has failed, and the target fails if any did.
 own-checks:
 	@failed=""; \
@@ -179,8 +186,5 @@ ci-function:
 
 ci-early: ci-place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_gpl.odb --out build/signoff/ci-early -j 6
-
-# kit update, ECO level and hand-off views
--include flow/kit_update.mk flow/handoff.mk
 
 FORCE:

@@ -387,6 +387,255 @@ east-edge paths, and the wider pitch returns half of them. The met5 pitch
 stays at 27.2 um, so the drop stays near 0.4%. An ECO that added 10% to the
 power would add about 0.04 points, far inside the 3% budget.
 
+Kit update
+----------
+
+The late kit update bans 25 cells and raises the wire capacitance of met1 to
+met4. ``flow/kit_update.py`` writes the updated views from the installed kit
+into ``build/kit_update/`` (``make kit-update``), and the ECO level
+``bassoon_nvt_eco`` is built and signed off with them. Every other view of the
+kit is used as installed.
+
+Banned cells
+~~~~~~~~~~~~
+
+The three Liberty files (ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95) hold
+exactly the same banned cells, and the updated copies leave all of them out.
+``build/kit_update/banned_cells.txt`` lists them, and ``make check-banned``
+holds a netlist to that list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - cells (``sky130_fd_sc_hd__`` left off)
+   * - drive-1 clock buffers
+     - ``clkbuf_1``, ``clkdlybuf4s15_1``, ``clkdlybuf4s18_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s50_1``, ``lpflow_clkbufkapwr_1``
+   * - drive-1 clock inverters
+     - ``clkinv_1``, ``lpflow_clkinvkapwr_1``
+   * - drive-1 clock gates
+     - ``dlclkp_1``, ``sdlclkp_1``
+   * - four-input multiplexers
+     - ``mux4_1``, ``mux4_2``, ``mux4_4``
+   * - inverted-input AND-OR and OR-AND
+     - ``a2bb2o_1``, ``a2bb2o_2``, ``a2bb2o_4``, ``a2bb2oi_1``, ``a2bb2oi_2``, ``a2bb2oi_4``, ``o2bb2a_1``, ``o2bb2a_2``, ``o2bb2a_4``, ``o2bb2ai_1``, ``o2bb2ai_2``, ``o2bb2ai_4``
+
+The kit has no drive-1 ``clkinvlp`` cell (its smallest is ``clkinvlp_2``), so
+none is banned. The keep-alive ``lpflow_clkbufkapwr_1`` and
+``lpflow_clkinvkapwr_1`` are a drive-1 clock buffer and inverter, so they are
+banned as well, although the flow never uses ``lpflow`` cells.
+
+The frozen final netlist holds 162 instances of five banned cells, which the
+ECO must replace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - cell
+     - instances
+     - source
+   * - ``sdlclkp_1``
+     - 118
+     - the RTL's clock gate cell in ``nvt_clock_gate``
+   * - ``clkinv_1``
+     - 29
+     - synthesis
+   * - ``clkbuf_1``
+     - 12
+     - repair buffers
+   * - ``o2bb2ai_1``
+     - 2
+     - synthesis
+   * - ``a2bb2oi_4``
+     - 1
+     - synthesis, resized in repair
+
+The RTL's own clock gate, ``nvt_clock_gate``, instantiates ``sdlclkp_1``.
+Synthesis of the frozen RTL against the updated Liberty stops on it, so the
+ECO level takes its RTL from a copy to which ``eco/nvt_clock_gate.patch``
+gives ``sdlclkp_2`` (``make eco-rtl``), and its reference netlist from a
+synthesis of that copy with the updated Liberty (``make eco-synth``, 45,641
+cells, none banned). The frozen RTL is unchanged.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+Capacitance per unit length rises by 12% on met1 and met2 and by 8% on met3
+and met4. Resistance and every other layer stay as installed. The flow reads
+the first three views below when ``CELL_LIB_DIR``, ``TECH_LEF``, ``LAYER_RC``
+and ``RCX_RULES`` point at them, and sign-off extracts each corner with the
+raised copy of the kit's calibre rules of its RC corner.
+
+The layer RC of the flow (``setRC.tcl``) is raised for signal and clock
+wires alike, because both take their values from the layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - layer
+     - factor
+     - installed (pF/um)
+     - updated (pF/um)
+   * - met1
+     - 1.12
+     - 1.72375E-04
+     - 1.93060E-04
+   * - met2
+     - 1.12
+     - 1.36233E-04
+     - 1.52581E-04
+   * - met3
+     - 1.08
+     - 2.14962E-04
+     - 2.32159E-04
+   * - met4
+     - 1.08
+     - 1.48128E-04
+     - 1.59978E-04
+
+In the technology LEF both capacitance statements of each layer are raised:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - layer
+     - ``EDGECAPACITANCE`` installed
+     - ``EDGECAPACITANCE`` updated
+     - ``CPERSQDIST`` installed
+     - ``CPERSQDIST`` updated
+   * - met1
+     - 40.567E-6
+     - 45.435E-6
+     - 25.7784E-6
+     - 28.8718E-6
+   * - met2
+     - 37.759E-6
+     - 42.2901E-6
+     - 16.9423E-6
+     - 18.9754E-6
+   * - met3
+     - 40.989E-6
+     - 44.2681E-6
+     - 12.3729E-6
+     - 13.3627E-6
+   * - met4
+     - 36.676E-6
+     - 39.6101E-6
+     - 8.41537E-6
+     - 9.0886E-6
+
+The OpenRCX rules number the routing layers from li1, so met1 to met4 are
+``Metal 2`` to ``Metal 5``. The script takes this numbering from the
+technology LEF and checks it against the wire width of each layer's tables. In every ``OVER``, ``UNDER``,
+``OVER m UNDER n`` and ``DIAGUNDER`` table of those metals, the coupling and
+fringe columns of each ``DIST`` row are raised, and distance and resistance
+are kept. ``RESOVER`` tables hold resistance alone and are kept, as are the li1
+tables, even those under met1, because they hold li1 wire capacitance. Each
+rules file has 172, 183, 170 and 133 rows raised on met1 to met4. The table
+gives, as an example, the first row of each metal's ``OVER 0`` table (the
+wire over the substrate at its minimum spacing) in the flow's rules and the
+nominal sign-off rules, in the rules' own units. The max and min rules are
+raised by the same factors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 15 15 15 15
+
+   * - layer
+     - rules
+     - coupling installed
+     - coupling updated
+     - fringe installed
+     - fringe updated
+   * - met1
+     - flow
+     - 0.000138118
+     - 0.000154692
+     - 5.73561e-06
+     - 6.42388e-06
+   * - met1
+     - nominal (sign-off)
+     - 0.000105491
+     - 0.00011815
+     - 9.52417e-06
+     - 1.06671e-05
+   * - met2
+     - flow
+     - 0.000136816
+     - 0.000153234
+     - 6.4904e-06
+     - 7.26925e-06
+   * - met2
+     - nominal (sign-off)
+     - 0.000104487
+     - 0.000117025
+     - 8.43597e-06
+     - 9.44829e-06
+   * - met3
+     - flow
+     - 0.00014806
+     - 0.000159905
+     - 6.0032e-06
+     - 6.48346e-06
+   * - met3
+     - nominal (sign-off)
+     - 0.000110251
+     - 0.000119071
+     - 9.54098e-06
+     - 1.03043e-05
+   * - met4
+     - flow
+     - 0.000146568
+     - 0.000158293
+     - 5.02495e-06
+     - 5.42695e-06
+   * - met4
+     - nominal (sign-off)
+     - 0.000108308
+     - 0.000116973
+     - 8.19535e-06
+     - 8.85098e-06
+
+Margin for the update
+~~~~~~~~~~~~~~~~~~~~~
+
+The decoder inputs on the east edge and the LLR paths keep only 35% of the
+core period inside the block (4.67 ns), so they feel the raised
+capacitance first. The routed database of the first full pass (commit ``fd4bf1d``) was
+extracted with the installed and with the raised rules and timed at
+ss_100C_1v60 in the ``func`` mode with the installed cells (``make
+kit-cost``, ``scripts/kit_cost.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - paths
+     - installed (ns)
+     - raised (ns)
+     - cost (ns)
+   * - from ``est_*`` and ``llr_out_ready``
+     - +0.061
+     - -0.002
+     - 0.063
+   * - from ``llr_in_*``
+     - +3.130
+     - +2.997
+     - 0.133
+   * - to ``llr_out_*``
+     - +2.114
+     - +2.042
+     - 0.072
+
+The update costs those paths at most 0.133 ns of setup slack. The frozen
+design must keep at least twice that, 0.27 ns, on every path from or to
+these ports at ss_100C_1v60, so that the ECO has room for the cells it swaps
+as well as the wires.
+
 RTL freeze
 ----------
 

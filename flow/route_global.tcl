@@ -75,15 +75,12 @@ puts "route_global: func setup [sta::worst_slack -max -corner $slow_corner] ns, 
 
 # Repair slew and timing with the routed parasitics, each mode under its own SDC. The resizer
 # routes the nets that it changes, and the incremental route takes those that legalization moves.
-# Buffer long nets while repairing
-# A met2 wire of 0.14 um on the smallest gate input (0.126 um2) reaches the antenna ratio of 400
-# at 360 um. Nets are kept to that length, so that a net whose wire runs on one lower layer
-# needs no diode, and diodes, which load the net after its slew repair, stay few.
-set max_wire_length 360
+# A wire length cap of 360 um, the met2 antenna length on the smallest gate input, had repaired
+# none of 61,276 nets after 14 minutes, so long nets are left to the antenna repair below.
 foreach mode {shift func} {
     read_mode_constraints $mode
     estimate_parasitics -global_routing
-    repair_design -max_wire_length $max_wire_length -max_utilization $max_repair_utilization
+    repair_design -max_utilization $max_repair_utilization
     repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
 }
@@ -98,9 +95,7 @@ puts "route_global: func setup [sta::worst_slack -max -corner $slow_corner] ns, 
 # registers' clock wires were extracted, and two ports broke the capture rule (review case S1).
 # Each port with capture registers at its pins keeps its chain, found by walking up from the
 # macro pin to the relay, and is stepped until it trails those registers by capture_lead. This
-# comes after the repair of both modes, since reading an SDC after these edits stops the next
-# parasitics estimate with EST-0104, and the hold that a later macro clock costs at the macro
-# inputs is repaired under the functional SDC already read.
+# comes after the repair of both modes, since the resizer stops with EST-0104 after these edits.
 source flow/clock_chains.tcl
 set capture_lead 0.30
 set delay_count 0
@@ -154,31 +149,14 @@ foreach item $sram_items {
     set lead [expr {$capture_lead - [{*}[dict get $item shortfall]]}]
     puts [format "route_global: %s trails its capture registers by %.3f ns beyond their hold time" [dict get $item name] $lead]
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 puts "route_global: func setup [sta::worst_slack -max -corner $slow_corner] ns, hold [sta::worst_slack -min -corner $fast_corner] ns after the SRAM clocks"
 
-# Repair antennas, then the slew that the diodes cost. Hold repair after the diodes stopped the
-# next parasitics estimate with EST-0104 whenever the SDC had been read again, so the slew repair
-# runs under the SDC already read, and hold that the diodes cost is repaired on the routed
-# database.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-
-global_route -start_incremental
-estimate_parasitics -global_routing
-if {[catch { repair_design -max_wire_length $max_wire_length -max_utilization $max_repair_utilization } message]} {
-    puts "route_global: MISS slew repair after the diodes stopped: $message"
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/7_grt_congestion_diodes.rpt
-set antennas [check_antennas]
-puts "route_global: $antennas antenna nets after the slew repair"
-if {$antennas} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-}
+# Repair antennas last. The resizer stops with EST-0104 (inconsistent parasitics state) once
+# cells have been added outside it, by the antenna repair or by the chain steps above, so the hold
+# and slew that the diodes and the later SRAM clocks cost are repaired on the routed database.
+# The incremental route after 3,031 diodes stopped with GRT-0232 (congestion too high), so the
+# repair may leave congestion for the detailed router to resolve.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose -report_file_name $report_dir/7_grt_legal.json
 estimate_parasitics -global_routing
 puts "route_global: func setup [sta::worst_slack -max -corner $slow_corner] ns, hold [sta::worst_slack -min -corner $fast_corner] ns at the end"
