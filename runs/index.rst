@@ -102,3 +102,39 @@ over the core.
      -
      - clean (kit deck), 14 antenna nets
      - 50%
+   * - ``07_closure_pass``
+     - 1
+     - detailed placement
+     - +0.137; shift +4.402
+     - 0; shift 0
+     - +0.064
+     -
+     - not run
+     - 49%
+   * - ``07_closure_pass``
+     - 1
+     - clock tree
+     - -0.162
+     - -7.594
+     - -0.050
+     -
+     -
+     - 50%
+   * - ``07_closure_pass``
+     - 1
+     - global route (fourth run)
+     - -0.327
+     - -21.937
+     - -0.147
+     - 0
+     -
+     - 50%
+   * - ``07_closure_pass``
+     - 1
+     - detailed route, extracted
+     - -0.118
+     - -0.942
+     - -0.193
+     -
+     - 0 markers, 11 antenna nets
+     - 50%
