@@ -99,7 +99,7 @@ $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tc
 $(eval $(call stage,6_final,finish,8_drt,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
 # The timing ECO on the routed database is a stage of its own until it has passed sign-off.
-$(eval $(call stage,9_eco,eco,8_drt,$(CONSTRAINTS) flow/clock_drivers.tcl flow/stage_timing.tcl))
+$(eval $(call stage,9_eco,eco,8_drt,$(CONSTRAINTS) flow/clock_drivers.tcl flow/eco_swap.tcl flow/stage_timing.tcl))
 
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

@@ -1,167 +1,443 @@
-# Bassoon-NVT timing ECO on the routed database
+# Bassoon-NVT ECO on the routed database
 
 source flow/session.tcl
+source flow/clock_drivers.tcl
+source flow/eco_swap.tcl
 open_libraries $corners
-set eco_source [setting ECO_SOURCE 8_drt]
 set eco_name [setting ECO_NAME 9_eco]
-read_db $build_dir/$eco_source.odb
+set kit_update [setting ECO_KIT_UPDATE ""]
+set typical_corner [lsearch -inline -not -regexp $corners "^($slow_corner|$fast_corner)\$"]
+file mkdir $report_dir
+
+# time each step
+set step_start [clock seconds]
+set step_times {}
+proc step_done {name} {
+    set seconds [expr {[clock seconds] - $::step_start}]
+    lappend ::step_times $name $seconds
+    puts "eco: $name took $seconds s"
+    set ::step_start [clock seconds]
+}
+
+# Slack, slew and capacitance misses, and the register clock pins over 150 ps at the typical
+# corner, in both modes. The parasitics already loaded stay, since both SDCs set the same loads.
+set eco_figures [dict create]
+proc measure {label} {
+    set scenes [list [sta::find_scene $::typical_corner]]
+    foreach mode {func shift} {
+        read_mode_constraints $mode
+        set over 0
+        set worst 0.0
+        foreach pin [all_registers -clock_pins] {
+            if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+            set vertex [lindex [$pin vertices] 0]
+            set pin_worst 0.0
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+                if {![string is double -strict $slew]} { error "eco: no slew figure for [get_full_name $pin]: $slew" }
+                set pin_worst [expr {max($pin_worst, $slew)}]
+            }
+            if {$pin_worst > 0.150} { incr over }
+            set worst [expr {max($worst, $pin_worst)}]
+        }
+        set values [dict create setup [sta::worst_slack -max] setup_tns [sta::total_negative_slack -max] \
+            hold [sta::worst_slack -min] hold_tns [sta::total_negative_slack -min] \
+            slew_misses [sta::max_slew_violation_count] capacitance_misses [sta::max_capacitance_violation_count] \
+            clock_pins_over $over clock_slew $worst]
+        dict set ::eco_figures $label $mode $values
+        dict with values {
+            puts [format "eco: %s, %s: setup %.3f ns (tns %.3f), hold %.3f ns (tns %.3f), %d slew and %d capacitance misses,\
+                %d register clock pins over 150 ps at %s (worst %.3f ns)" $label $mode $setup $setup_tns $hold $hold_tns \
+                $slew_misses $capacitance_misses $clock_pins_over $::typical_corner $clock_slew]
+        }
+    }
+}
+
+# Load the extracted parasitics over a placement estimate. Nets that the repair changes are then
+# estimated again, and every other net keeps its extracted wires. Edits made outside the resizer
+# leave the estimate stale (EST-0104 in the next repair), so they are followed by a new load.
+proc load_parasitics {spef} {
+    estimate_parasitics -placement
+    read_mode_constraints func
+    foreach corner $::corners { read_spef -corner $corner $spef }
+}
+
+# Master, place and connections of a cell, to find what the repair changed.
+proc cell_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend pins [[$iterm getMTerm] getName] [$net getName] }
+    }
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
+}
+
+# Run a command with every placed cell held, so that only the cells it adds move.
+proc hold_cells {args} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held [$inst getName]
+        }
+    }
+    uplevel 1 $args
+    foreach name $held { [[ord::get_db_block] findInst $name] setPlacementStatus PLACED }
+}
+
+# Take the net names of the pins that the router reports without an access point.
+proc pins_without_access {log} {
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins {}
+    foreach {-> pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Clear the wires of a pin's net, or of every net on its cell once that net has none.
+proc clear_pin_nets {pin} {
+    set block [ord::get_db_block]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} { return 0 }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set nets [list [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]]
+    if {[lindex $nets 0] eq "NULL" || [[lindex $nets 0] getWire] eq "NULL"} {
+        set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
+    }
+    set cleared 0
+    foreach net $nets {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [set wire [$net getWire]] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# Route, and when the router stops on a pin without an access point, clear the wires around it and
+# route again. The router meets such a pin on a routed net whose pin lies across the edge of a
+# routing window, whatever the ECO changed, so the pins are kept in a list that every later run
+# clears ahead of routing. A router stopped so keeps its violation markers, and a second route in
+# the same session ends on thousands that no window takes up again (6,595 in one trial). The
+# route is therefore taken up again by a new session from the checkpoint before routing.
+proc route_eco {label} {
+    set log $::report_dir/${::eco_name}_$label.log
+    utl::teeFileBegin $log
+    set failed [catch { detailed_route -output_drc $::report_dir/${::eco_name}_drc.rpt -save_guide_updates -verbose 1 } message]
+    utl::teeFileEnd
+    if {!$failed} return
+    set pins [pins_without_access $log]
+    if {![llength $pins]} { error $message }
+    incr ::attempt
+    if {$::attempt > 6} { error "eco: detailed routing stopped $::attempt times" }
+    set cleared 0
+    set file [open $::report_dir/${::eco_name}_no_access.txt a]
+    foreach pin $pins {
+        incr cleared [clear_pin_nets $pin]
+        puts $file $pin
+    }
+    close $file
+    puts "eco: $label stopped on $pins without access, $cleared nets cleared"
+    if {!$cleared} { error "eco: nothing left to clear around $pins" }
+    step_done "stopped $label"
+    save_repair
+    write_checkpoint ${::eco_name}_grt
+    puts "eco: routing again in a new session, attempt [expr {$::attempt + 1}]"
+    exec env ECO_RESUME=route ECO_ATTEMPT=$::attempt openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+    exit 0
+}
+
+# Keep the figures, times and changes so far for a session that takes up the routing.
+proc save_repair {} {
+    set file [open $::report_dir/${::eco_name}_repair.txt w]
+    puts $file [list figures $::eco_figures step_times $::step_times changes $::changes]
+    close $file
+}
+
+# The ECO reads the frozen database, or in a kit update the final database of the frozen level,
+# and writes to its own build folder.
+set eco_source [setting ECO_SOURCE [expr {$kit_update eq "" ? "8_drt" : "build/$design_name/6_final"}]]
+if {[file tail $eco_source] eq $eco_source} { set eco_source $build_dir/$eco_source }
+if {$kit_update ne "" && [file normalize [file dirname $eco_source]] eq [file normalize $build_dir]} {
+    error "eco: a kit update writes to a build folder of its own, not to [file dirname $eco_source]"
+}
+if {$kit_update ne ""} { set banned [read_banned_cells $kit_update/banned_cells.txt] }
+
+# Resume at detailed routing from the checkpoint after global routing.
+set resume [expr {[setting ECO_RESUME ""] eq "route"}]
+set attempt [setting ECO_ATTEMPT 0]
+read_db [expr {$resume ? "$build_dir/${eco_name}_grt.odb" : "$eco_source.odb"}]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 set_layer_parasitics
 set_stage_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-proc load_extracted {} {
-    foreach corner $::corners { read_spef -corner $corner $::build_dir/$::eco_source.spef }
-}
-
-# Note the placement, so that only new and resized cells move and only their nets are rerouted.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-foreach mode {func shift} {
-    read_mode_constraints $mode
-    load_extracted
-    puts [format "eco: %s setup %.3f ns, hold %.3f ns before repair" $mode \
-        [sta::worst_slack -max -corner $slow_corner] [sta::worst_slack -min -corner $fast_corner]]
-}
-
-# take out the fill and hold the other cells
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+if {$kit_update ne ""} {
+    foreach pattern $banned {
+        set cells [get_lib_cells -quiet */$pattern]
+        if {[llength $cells]} { set_dont_use $cells }
     }
 }
+step_done "reading"
 
-# Size the clock buffers first, so that timing repair sees their arrivals. Sign-off holds the
-# clock slew at register pins to 0.15 ns at tt_025C_1v80, about 0.24 ns at ss_100C_1v60, and the
-# first route had 901 register clock pins over it.
-global_route -start_incremental
-source flow/clock_drivers.tcl
-read_mode_constraints func
-load_extracted
-size_clock_drivers 0.47 "eco" {} 0 0.24
+if {$resume} {
+    set file [open $report_dir/${eco_name}_repair.txt]
+    set repair [read $file]
+    close $file
+    set eco_figures [dict get $repair figures]
+    set step_times [dict get $repair step_times]
+    set changes [dict get $repair changes]
+    puts "eco: resumed at detailed routing from $build_dir/${eco_name}_grt.odb"
+} else {
+    # take out the fill
+    remove_fillers
 
-# repair each mode under its own SDC on the extracted wires
-set_placement_padding -masters $tie_cell -left 1 -right 1
-foreach mode {shift func} {
-    read_mode_constraints $mode
-    load_extracted
-    repair_design -max_utilization $max_repair_utilization
-    repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
-}
-detailed_placement
-foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+    # Extract the source again under the kit's new rules, since its SPEF has the old ones.
+    if {$kit_update ne ""} {
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $build_dir/${eco_name}_source.spef
+        set source_spef $build_dir/${eco_name}_source.spef
+        step_done "extraction of the source"
+    } else {
+        set source_spef $eco_source.spef
+    }
 
-# Destroy the wires of every net on a new, resized or moved cell, and on the cells beside it, so
-# that the router takes them again. Left in place, a neighbour's wires cut off the pin access of
-# untouched cells (DRT-1231 on a register's RESET_B in the first ECO).
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    lappend changed $inst
-}
-set bucket [expr {20 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend buckets [list [expr {[$box xMin] / $bucket}] [expr {[$box yMin] / $bucket}]] $inst
-}
-set reach [expr {round(3 * $dbu)}]
-set touched [dict create]
-foreach inst $changed {
-    dict set touched [$inst getName] $inst
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $reach}]
-    set right [expr {[$box xMax] + $reach}]
-    set bottom [expr {[$box yMin] - $reach}]
-    set top [expr {[$box yMax] + $reach}]
-    for {set column [expr {$left / $bucket - 1}]} {$column <= $right / $bucket} {incr column} {
-        for {set row [expr {$bottom / $bucket - 1}]} {$row <= $top / $bucket} {incr row} {
-            if {![dict exists $buckets [list $column $row]]} continue
-            foreach other [dict get $buckets [list $column $row]] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] < $left || [$other_box xMin] > $right || [$other_box yMax] < $bottom || [$other_box yMin] > $top} continue
-                dict set touched [$other getName] $other
+    # Repair the antennas left on the source's wires first. Their diodes then load the nets
+    # before the slew repair, and are routed with the changed nets instead of in a detailed
+    # route of their own.
+    set antennas [check_antennas]
+    if {$antennas} {
+        hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        step_done "antenna repair on $antennas source nets"
+    }
+
+    # Note every cell, and hold the placed ones by name, since the repair may remove some.
+    set frozen [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set frozen [$inst getName] [cell_state $inst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+
+    # The router follows every change from here on. It clears the wires of the nets that change
+    # itself, and frees their tracks as it does.
+    global_route -start_incremental
+
+    # swap the banned cells
+    if {$kit_update ne ""} {
+        swap_banned_cells $banned
+        step_done "banned cell swap"
+    }
+    load_parasitics $source_spef
+    step_done "parasitics"
+    measure before
+    step_done "measuring"
+
+    # Size the clock buffers first, so that timing repair sees their arrivals. Sign-off holds the
+    # clock slew at register pins to 0.15 ns at tt_025C_1v80, about 0.24 ns at ss_100C_1v60.
+    read_mode_constraints func
+    size_clock_drivers 0.47 "eco" {} 0 0.24
+    load_parasitics $source_spef
+    step_done "clock driver sizing"
+
+    # Keep every register at its size. A resized register takes its clock leaf, reset and scan
+    # enable nets back to the router, and those long nets cost the most to route again.
+    set register_families [lsort -unique [lmap cell [all_registers -cells] { regsub {_\d+$} [get_property $cell ref_name] "" }]]
+    foreach family $register_families {
+        set_dont_use [get_lib_cells -quiet */${family}_*]
+    }
+    puts "eco: [llength $register_families] register families kept at their size"
+
+    # repair each mode under its own SDC
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    foreach mode {shift func} {
+        read_mode_constraints $mode
+        repair_design -max_utilization $max_repair_utilization
+        repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
+        repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+    }
+    measure repaired
+    step_done "repair"
+
+    # Legalize the new and resized cells around the others.
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [lindex [dict get $frozen $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+    set still 0
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        if {[$inst getLocation] eq [lindex [dict get $frozen $name] 1]} { incr still }
+    }
+    set in_place [expr {100.0 * $still / [llength $locked]}]
+    step_done "legalization"
+
+    # sort the changes
+    set changes [dict create added 0 resized 0 moved 0 rewired 0 removed 0]
+    set changed_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        if {![dict exists $frozen $name]} {
+            set kind added
+            set old_pins {}
+        } else {
+            lassign [dict get $frozen $name] master location orient old_pins
+            dict unset frozen $name
+            if {$master ne [lindex $state 0]} {
+                set kind resized
+            } elseif {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
+                set kind moved
+            } elseif {$old_pins ne [lindex $state 3]} {
+                set kind rewired
+            } else {
+                continue
             }
         }
+        dict incr changes $kind
+        foreach {pin net} [concat $old_pins [lindex $state 3]] { dict set changed_nets $net 1 }
     }
-}
-proc destroy_wires {insts} {
-    set nets [dict create]
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            dict set nets [$net getName] $net
-        }
+    dict for {name state} $frozen {
+        dict incr changes removed
+        foreach {pin net} [lindex $state 3] { dict set changed_nets $net 1 }
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    return [dict size $nets]
-}
-set net_count [destroy_wires [dict values $touched]]
-puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] with their neighbours, $net_count nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt
+    dict set changes nets [dict size $changed_nets]
+    dict set changes in_place_pct [format %.1f $in_place]
+    puts [format "eco: %d cells added, %d resized, %d moved, %d rewired, %d removed, %d nets changed,\
+        %s%% of the placed cells at their frozen locations" {*}[dict values $changes]]
 
-# Route, and when the router stops on a pin without access, destroy the wires of that cell's nets
-# too and route again.
-proc route_eco {route_args} {
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        set log $::report_dir/9_eco_route_$attempt.log
-        utl::teeFileBegin $log
-        set failed [catch { detailed_route {*}$route_args } message]
-        utl::teeFileEnd
-        if {!$failed} return
-        set file [open $log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-        close $file
-        if {![llength $pins]} { error $message }
-        set insts {}
-        foreach {-> pin} $pins {
-            set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} { error "eco: no cell for $pin" }
-            lappend insts $inst
+    # Route the changed nets globally. The congestion that this leaves is local and is left to the
+    # detailed router, since the global router's own cure clears the wires of every net crossing
+    # it and legalizes the whole design.
+    utl::teeFileBegin $report_dir/${eco_name}_grt.log
+    global_route -end_incremental -allow_congestion -verbose
+    utl::teeFileEnd
+    set wired 0
+    dict for {name value} $changed_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr wired
         }
-        puts "eco: routing attempt $attempt stopped on [llength $insts] pins without access, [destroy_wires $insts] nets cleared"
     }
-    error "eco: detailed routing stopped $attempt times"
+    puts "eco: $wired changed nets still wired after global routing, cleared"
+    step_done "global routing"
+
+    # Check the new global routes for antennas too, so that fewer are left for a second detailed
+    # route. The repair draws wires from the global routes to check them and leaves some behind
+    # (DRT-0310 in the router), so those are cleared again.
+    set unrouted [lmap net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        $net getName
+    }]
+    hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    set left 0
+    foreach name $unrouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr left
+        }
+    }
+    puts "eco: $left check wires cleared after the antenna repair on global routes"
+    step_done "antenna repair on global routes"
+
+    save_repair
+    write_checkpoint ${eco_name}_grt
+}
+
+# Clear the nets of the pins that stopped the router in earlier runs.
+if {[file exists $report_dir/${eco_name}_no_access.txt]} {
+    set file [open $report_dir/${eco_name}_no_access.txt]
+    set cleared 0
+    foreach pin [lsort -unique [split [string trim [read $file]] \n]] { incr cleared [clear_pin_nets $pin] }
+    close $file
+    puts "eco: $cleared nets cleared on pins that stopped the router before"
 }
 
 # route and repair antennas on the new wires
-set route_args [list -output_drc $report_dir/9_eco_drc.rpt -save_guide_updates -verbose 1]
-route_eco $route_args
+route_eco route
+step_done "detailed routing"
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
     puts "eco: antenna repair round $round"
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    route_eco $route_args
+    hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    route_eco antenna_$round
+    step_done "antenna round $round"
 }
 
 # fill and connect
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 connect_supplies
-check_placement -verbose -report_file_name $report_dir/9_eco_legal.json
-set antennas [check_antennas -report_file $report_dir/9_eco_antenna.txt]
-puts "eco: $antennas antenna violations left"
+check_placement -verbose -report_file_name $report_dir/${eco_name}_legal.json
 
+# count what is left
+set antennas [check_antennas -report_file $report_dir/${eco_name}_antenna.txt]
+if {![file exists $report_dir/${eco_name}_drc.rpt]} { error "eco: the router wrote no DRC report" }
+set file [open $report_dir/${eco_name}_drc.rpt]
+set markers [llength [regexp -all -inline -line {^\s*violation type} [read $file]]]
+close $file
+puts "eco: $markers DRC markers, $antennas antenna violations"
+if {$kit_update ne ""} {
+    set left [banned_instances $banned]
+    if {[llength $left]} { error "eco: [llength $left] banned cells left, first [lindex $left 0]" }
+    puts "eco: no banned cell left"
+}
+step_done "fill and checks"
+
+# The extractor drops the router's patches, so the checkpoint is written first.
 write_checkpoint $eco_name
-
-# extract and report both modes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/$eco_name.spef
+step_done "extraction"
+
+# report both modes
 set stage $eco_name
 set parasitics_source "extracted parasitics at nominal RC"
 set load_parasitics {foreach corner $corners { read_spef -corner $corner $build_dir/$eco_name.spef }}
 source flow/stage_timing.tcl
+measure after
+step_done "timing reports"
+
+# summary
+set misses {}
+if {$markers} { lappend misses "$markers DRC markers" }
+if {$antennas} { lappend misses "$antennas antenna violations" }
+foreach mode {func shift} {
+    dict with eco_figures after $mode {
+        if {$setup < 0} { lappend misses [format "%s setup %.3f ns" $mode $setup] }
+        if {$hold < 0} { lappend misses [format "%s hold %.3f ns" $mode $hold] }
+        if {$slew_misses || $capacitance_misses} { lappend misses "$mode $slew_misses slew and $capacitance_misses capacitance misses" }
+        if {$clock_pins_over} { lappend misses "$mode $clock_pins_over register clock pins over 150 ps" }
+    }
+}
+set file [open $report_dir/${eco_name}_summary.txt w]
+puts $file "# Generated by flow/eco.tcl from [file tail $eco_source].odb[expr {$kit_update eq "" ? "" : ", kit update $kit_update"}]"
+puts $file "\nchanges:"
+dict for {key value} $changes { puts $file [format "  %-16s %s" $key $value] }
+puts $file [format "  %-16s %s\n  %-16s %s" drc_markers $markers antenna_nets $antennas]
+puts $file "\n[format "%-10s %-6s %9s %9s %9s %9s %6s %6s %6s %9s" stage mode setup_ns tns_ns hold_ns tns_ns slew cap clock clock_ns]"
+dict for {label modes} $eco_figures {
+    dict for {mode values} $modes {
+        dict with values {
+            puts $file [format "%-10s %-6s %9.3f %9.3f %9.3f %9.3f %6d %6d %6d %9.3f" $label $mode $setup $setup_tns $hold $hold_tns \
+                $slew_misses $capacitance_misses $clock_pins_over $clock_slew]
+        }
+    }
+}
+puts $file "\nsteps:"
+foreach {name seconds} $step_times { puts $file [format "  %-24s %6d s" $name $seconds] }
+close $file
+foreach miss $misses { puts "eco: MISS $miss" }
+puts "eco: [llength $misses] misses, summary in $report_dir/${eco_name}_summary.txt"

@@ -263,7 +263,8 @@ part read the pending list and ended::
 
     SIGNOFF FAIL bassoon_nvt (not signed off): 19 passed; failed: goals; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults; not run: bench, coverage, mutants, drc, lvs, record
 
-``goals`` failed only because the bench was left out of this part, so no
+The second part passed both decks (DRC 3 of 3 in 35 minutes, LVS 11 of
+11 in 18 minutes). ``goals`` failed only because the bench was left out of the first part, so no
 ``bench_symbol_cycles`` was measured (the bench measures 950); its other
 goal, ``die_area_um2``, passed at 6,569,989 um2.
 
@@ -315,6 +316,10 @@ goal, ``die_area_um2``, passed at 6,569,989 um2.
      - pass
      - 0.379% VDD, 0.395% VSS
      - 0.365%, 0.376%
+   * - drc, lvs
+     - pass
+     - clean with the kit's decks
+     - clean
    * - gatesim, equiv, rtl, structure, crossings, grid, routing, macros, placement, parasitics
      - pass
      - 24 of 24 gate-level runs

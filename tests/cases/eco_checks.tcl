@@ -1,0 +1,80 @@
+# Bassoon-NVT ECO check cases
+
+source flow/session.tcl
+source flow/eco_swap.tcl
+open_libraries tt_025C_1v80
+read_physical_libraries
+set cases tests/cases
+set failures 0
+
+proc expect {name outcome script} {
+    set failed [catch { uplevel #0 $script } message]
+    set seen [expr {$failed ? "fail" : "pass"}]
+    if {$seen eq $outcome} {
+        puts "eco_checks: ok   $name ($seen[expr {$failed ? ": $message" : ""}])"
+    } else {
+        puts "eco_checks: MISS $name (expected $outcome, seen $seen: $message)"
+        incr ::failures
+    }
+}
+
+# every group template against the Liberty function of each drive it replaces
+set banned [read_banned_cells $cases/eco_banned_cells.txt]
+set allowed [allowed_masters $banned]
+foreach family [dict keys $swap_groups] {
+    foreach drive {1 2 4} {
+        if {[catch { liberty_pins $cell_prefix${family}_$drive [liberty_view $cell_prefix${family}_$drive] }]} continue
+        expect "group for ${family}_$drive" pass [list check_group $cell_prefix${family}_$drive [dict get $swap_groups $family] $allowed]
+    }
+}
+
+# a group with its selects crossed must be refused
+set crossed [dict get $swap_groups mux4]
+dict set crossed out {mux2 N {A0 =lower A1 =upper S S0 X X}}
+expect "group with crossed selects" fail [list check_group ${cell_prefix}mux4_1 $crossed $allowed]
+
+# a group that needs a banned cell must be refused
+expect "group of banned cells" fail [list check_group ${cell_prefix}mux4_1 [dict get $swap_groups mux4] \
+    [allowed_masters [concat $banned ${cell_prefix}mux2_*]]]
+
+# the drive-1 clock cells keep their family
+foreach cell {clkbuf_1 clkinv_1 dlclkp_1 sdlclkp_1 clkdlybuf4s50_1} {
+    regexp {^(.*)_1$} $cell -> family
+    expect "swap for $cell" pass [list if {![same_pins [nearest_drive $family 1 $allowed] $cell_prefix$cell]} { error "pins differ" }]
+}
+
+# a cell with the same pins and another function must be refused
+expect "or2_1 for and2_1" fail [list if {![same_pins ${cell_prefix}or2_1 ${cell_prefix}and2_1]} { error "pins or functions differ" }]
+
+# the router's message on a pin without access point, and a message that is not one
+set source [read [open flow/eco.tcl]]
+if {![regexp {\nproc pins_without_access .*?\n\}\n} $source procedure]} { error "eco_checks: no pins_without_access in flow/eco.tcl" }
+eval $procedure
+expect "DRT-1231 message" pass {
+    set pins [pins_without_access tests/cases/eco_drt1231.log]
+    if {$pins ne [list {u_regs.g_factor\[29\].factor\[0\]$_DFF_PN0_/RESET_B}]} { error "read $pins" }
+}
+expect "other router message" fail {
+    set pins [pins_without_access tests/cases/eco_grt_congestion.log]
+    if {![llength $pins]} { error "no pin read" }
+}
+
+# a layout with two banned cells must fail the check after the ECO
+read_def $cases/eco_banned.def
+expect "banned cells in eco_banned.def" fail {
+    set found [banned_instances $banned]
+    if {[llength $found]} { error "[llength $found] banned cells: [join $found {, }]" }
+}
+# and the swap must clear them: the gate keeps its name, the mux becomes three mux2 cells
+swap_banned_cells $banned
+expect "swap of eco_banned.def" pass {
+    set found [banned_instances $banned]
+    set cells [lsort [lmap inst [[ord::get_db_block] getInsts] { string cat [$inst getName]:[[$inst getMaster] getName] }]]
+    if {[llength $found] || [llength $cells] != 5 || [lsearch $cells banned_gate:${cell_prefix}sdlclkp_2] < 0} { error "left $found, cells $cells" }
+}
+
+if {$failures} {
+    puts "eco_checks: FAIL, $failures misses"
+    exit 1
+}
+puts "eco_checks: PASS"
