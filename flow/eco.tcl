@@ -85,7 +85,7 @@ proc hold_cells {args} {
     foreach name $held { [[ord::get_db_block] findInst $name] setPlacementStatus PLACED }
 }
 
-# Take the net names of the pins that the router reports without an access point.
+# Take the pins that the router reports without an access point.
 proc pins_without_access {log} {
     set file [open $log]
     set text [read $file]
@@ -97,15 +97,16 @@ proc pins_without_access {log} {
     return $pins
 }
 
-# Clear the wires of a pin's net, or of every net on its cell once that net has none.
-proc clear_pin_nets {pin} {
+# Clear the wires of a pin's net, or, when widening, of every net on its cell once that net has
+# none.
+proc clear_pin_nets {pin {widen 1}} {
     set block [ord::get_db_block]
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} { return 0 }
     set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
     set nets [list [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]]
-    if {[lindex $nets 0] eq "NULL" || [[lindex $nets 0] getWire] eq "NULL"} {
+    if {$widen && ([lindex $nets 0] eq "NULL" || [[lindex $nets 0] getWire] eq "NULL")} {
         set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
     }
     set cleared 0
@@ -167,6 +168,16 @@ if {$kit_update ne "" && [file normalize [file dirname $eco_source]] eq [file no
 }
 if {$kit_update ne ""} { set banned [read_banned_cells $kit_update/banned_cells.txt] }
 
+# Extract the source under the kit's new rules, since its SPEF has the old ones. After an
+# extraction in the same session the router stopped on untouched SRAM pin nets (DRT-1010,
+# "Unsupported non-orthogonal wire"), so this runs in a session of its own.
+if {[setting ECO_EXTRACT_ONLY ""] ne ""} {
+    read_db $eco_source.odb
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/${eco_name}_source.spef
+    exit
+}
+
 # Resume at detailed routing from the checkpoint after global routing.
 set resume [expr {[setting ECO_RESUME ""] eq "route"}]
 set attempt [setting ECO_ATTEMPT 0]
@@ -196,10 +207,9 @@ if {$resume} {
     # take out the fill
     remove_fillers
 
-    # Extract the source again under the kit's new rules, since its SPEF has the old ones.
+    # extract the source under the new rules
     if {$kit_update ne ""} {
-        extract_parasitics -ext_model_file $rcx_rules
-        write_spef $build_dir/${eco_name}_source.spef
+        exec env ECO_EXTRACT_ONLY=1 openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
         set source_spef $build_dir/${eco_name}_source.spef
         step_done "extraction of the source"
     } else {
@@ -335,25 +345,6 @@ if {$resume} {
     puts "eco: $wired changed nets still wired after global routing, cleared"
     step_done "global routing"
 
-    # Check the new global routes for antennas too, so that fewer are left for a second detailed
-    # route. The repair draws wires from the global routes to check them and leaves some behind
-    # (DRT-0310 in the router), so those are cleared again.
-    set unrouted [lmap net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-        $net getName
-    }]
-    hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-    set left 0
-    foreach name $unrouted {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [set wire [$net getWire]] ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr left
-        }
-    }
-    puts "eco: $left check wires cleared after the antenna repair on global routes"
-    step_done "antenna repair on global routes"
-
     save_repair
     write_checkpoint ${eco_name}_grt
 }
@@ -362,7 +353,7 @@ if {$resume} {
 if {[file exists $report_dir/${eco_name}_no_access.txt]} {
     set file [open $report_dir/${eco_name}_no_access.txt]
     set cleared 0
-    foreach pin [lsort -unique [split [string trim [read $file]] \n]] { incr cleared [clear_pin_nets $pin] }
+    foreach pin [lsort -unique [split [string trim [read $file]] \n]] { incr cleared [clear_pin_nets $pin 0] }
     close $file
     puts "eco: $cleared nets cleared on pins that stopped the router before"
 }
