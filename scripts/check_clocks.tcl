@@ -128,8 +128,23 @@ foreach mode {func shift} {
     }
     foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 8 -unique_paths_to_endpoint -scenes $slow_corner] {
         if {![$end is_output_delay] || [$end is_path_delay]} continue
-        set start [lindex [[$end path] pins] end]
-        if {![$start is_top_level_port]} { dict set port_registers [get_full_name $start] 1 }
+        # The path's pins run from the output back through the launching register to the clock
+        # port, so the launching register is the first register clock pin met on the way back. A
+        # path from an input port without a register between is a feedthrough and has none.
+        set start ""
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port]} continue
+            set clock_pin [clock_pin_of [$pin instance]]
+            if {$clock_pin ne "" && [get_full_name $clock_pin] eq [get_full_name $pin]} {
+                set start $pin
+                break
+            }
+        }
+        if {$start ne ""} {
+            dict set port_registers [get_full_name $start] 1
+        } elseif {![[lindex [[$end path] pins] end] is_top_level_port]} {
+            miss "$mode: no launching register found for [get_full_name [$end pin]]"
+        }
     }
     puts "check_clocks: $mode mode, [dict size $port_registers] port registers"
     if {![dict size $port_registers]} { miss "$mode: no port register found" }
