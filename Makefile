@@ -40,7 +40,7 @@ pdn: $(BUILD)/3_pdn.odb $(foreach mode,$(MODES),$(REPORTS)/3_pdn_$(mode).txt)
 place: $(BUILD)/5_dpl.odb $(foreach mode,$(MODES),$(REPORTS)/5_dpl_$(mode).txt)
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/8_drt.odb
-eco: $(BUILD)/9_eco.odb
+eco: $(BUILD)/9_eco2.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 kit: $(KIT_VIEWS)
 
@@ -96,10 +96,21 @@ $(eval $(call stage,5_dpl,place_detail,4_gpl,$(CONSTRAINTS)))
 $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_drivers.tcl flow/clock_chains.tcl))
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
-$(eval $(call stage,6_final,finish,8_drt,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
+$(eval $(call stage,6_final,finish,9_eco2,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
-# The timing ECO on the routed database is a stage of its own until it has passed sign-off.
+# Two ECO rounds on the routed database repair what routing left. The first repairs on the flow's
+# extraction; the second adds useful skew and repairs each corner on its own RC corner's extraction.
 $(eval $(call stage,9_eco,eco,8_drt,$(CONSTRAINTS) flow/clock_drivers.tcl flow/eco_swap.tcl flow/stage_timing.tcl))
+
+$(STAMPS)/9_eco2.sha: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$(BUILD)/9_eco.odb flow/eco.tcl $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl flow/clock_chains.tcl \
+	    flow/eco_swap.tcl flow/eco_skew.tcl flow/stage_timing.tcl,THREADS=$(THREADS))
+
+$(BUILD)/9_eco2.odb: $(STAMPS)/9_eco2.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/9_eco2_no_access.txt
+	ECO_SOURCE=9_eco ECO_NAME=9_eco2 ECO_SKEW=1 ECO_CORNER_RC=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco2.log \
+	    | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
 
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
@@ -169,13 +180,23 @@ own-checks:
 	echo "own-checks: PASS"
 
 # sign-off
-# SIGNOFF OPEN exits 0 and SIGNOFF FAIL exits 1. The own checks run after either, and the target
-# fails when the command or a check has failed.
-signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS); verdict=$$?; \
-	$(MAKE) --no-print-directory own-checks; checks=$$?; \
-	echo "signoff: command exit $$verdict, own checks exit $$checks"; \
-	[[ $$verdict -eq 0 && $$checks -eq 0 ]]
+# Both levels are built to their GDS and signed off, each under its own kit, and the own checks run on
+# each level's final database: the frozen level's with the installed kit, the ECO level's with the
+# updated views and the two ECO checks. SIGNOFF OPEN exits 0 and SIGNOFF FAIL exits 1. Every step runs
+# even after one has failed, and the target fails when any did.
+ECO_LEVEL_ENV = CELL_LIB_DIR=$(KIT_UPDATE) TECH_LEF=$(KIT_UPDATE)/sky130_fd_sc_hd.tlef LAYER_RC=$(KIT_UPDATE)/setRC.tcl \
+    RCX_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/1_synth.v eco-level $(KIT_UPDATE_VIEWS)
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/full -j 8 $(SIGNOFF_ARGS) || failed="$$failed $(DESIGN)"; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/full_eco -j 8 $(SIGNOFF_ARGS) || failed="$$failed $(DESIGN)_eco"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(ECO_LEVEL_ENV) $(MAKE) --no-print-directory own-checks ODB=$(ECO_BUILD)/6_final.odb SPEF=$(ECO_BUILD)/6_final.spef \
+	    || failed="$$failed own-checks(eco)"; \
+	$(MAKE) --no-print-directory check-banned || failed="$$failed check-banned"; \
+	$(MAKE) --no-print-directory check-moved || failed="$$failed check-moved"; \
+	if [[ -n $$failed ]]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"
 
 # continuous integration
 # The function checks and the flow through global placement share no files, so they run side by side.

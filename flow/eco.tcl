@@ -3,6 +3,13 @@
 source flow/session.tcl
 source flow/clock_drivers.tcl
 source flow/eco_swap.tcl
+# Useful skew (flow/eco_skew.tcl) and an extraction at each corner's RC are steps that a run asks for.
+set skew [expr {[setting ECO_SKEW ""] ne ""}]
+set corner_rc [expr {[setting ECO_CORNER_RC ""] ne ""}]
+if {$skew} {
+    source flow/clock_chains.tcl
+    source flow/eco_skew.tcl
+}
 open_libraries $corners
 set eco_name [setting ECO_NAME 9_eco]
 set kit_update [setting ECO_KIT_UPDATE ""]
@@ -56,10 +63,11 @@ proc measure {label} {
 # Load the extracted parasitics over a placement estimate. Nets that the repair changes are then
 # estimated again, and every other net keeps its extracted wires. Edits made outside the resizer
 # leave the estimate stale (EST-0104 in the next repair), so they are followed by a new load.
-proc load_parasitics {spef} {
+# spefs holds a SPEF for each corner.
+proc load_parasitics {spefs} {
     estimate_parasitics -placement
     read_mode_constraints func
-    foreach corner $::corners { read_spef -corner $corner $spef }
+    dict for {corner spef} $spefs { read_spef -corner $corner $spef }
 }
 
 # Master, place and connections of a cell, to find what the repair changed.
@@ -168,13 +176,25 @@ if {$kit_update ne "" && [file normalize [file dirname $eco_source]] eq [file no
 }
 if {$kit_update ne ""} { set banned [read_banned_cells $kit_update/banned_cells.txt] }
 
-# Extract the source under the kit's new rules, since its SPEF has the old ones. After an
-# extraction in the same session the router stopped on untouched SRAM pin nets (DRT-1010,
-# "Unsupported non-orthogonal wire"), so this runs in a session of its own.
+# Extract the source under the kit's new rules, since its SPEF has the old ones, or at each corner
+# with the RC corner's rules that sign-off extracts it with (max at the slow corner, nominal at
+# typical, min at the fast), from the updated kit in a kit update. The flow's one nominal
+# extraction read 0.06 ns of setup better at the slow corner than sign-off. After an extraction in
+# the same session the router stopped on untouched SRAM pin nets (DRT-1010, "Unsupported
+# non-orthogonal wire"), so this runs in a session of its own.
+set corner_rules [dict create $slow_corner max $typical_corner nom $fast_corner min]
+set calibre_dir [expr {$kit_update eq "" ? "$::env(PDK_ROOT)/sky130A/libs.tech/openlane" : $kit_update}]
 if {[setting ECO_EXTRACT_ONLY ""] ne ""} {
     read_db $eco_source.odb
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build_dir/${eco_name}_source.spef
+    if {$corner_rc} {
+        dict for {corner rc} $corner_rules {
+            extract_parasitics -ext_model_file $calibre_dir/rules.openrcx.sky130A.$rc.calibre
+            write_spef $build_dir/${eco_name}_source_$corner.spef
+        }
+    } else {
+        extract_parasitics -ext_model_file $rcx_rules
+        write_spef $build_dir/${eco_name}_source.spef
+    }
     exit
 }
 
@@ -207,13 +227,16 @@ if {$resume} {
     # take out the fill
     remove_fillers
 
-    # extract the source under the new rules
-    if {$kit_update ne ""} {
+    # extract the source under the new rules or at each corner's RC
+    set source_spef [dict create]
+    if {$kit_update ne "" || $corner_rc} {
         exec env ECO_EXTRACT_ONLY=1 openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
-        set source_spef $build_dir/${eco_name}_source.spef
+        foreach corner $corners {
+            dict set source_spef $corner $build_dir/${eco_name}_source[expr {$corner_rc ? "_$corner" : ""}].spef
+        }
         step_done "extraction of the source"
     } else {
-        set source_spef $eco_source.spef
+        foreach corner $corners { dict set source_spef $corner $eco_source.spef }
     }
 
     # Repair the antennas left on the source's wires first. Their diodes then load the nets
@@ -256,6 +279,16 @@ if {$resume} {
     size_clock_drivers 0.47 "eco" {} 0 0.24
     load_parasitics $source_spef
     step_done "clock driver sizing"
+
+    # Delay the clock of leaves whose registers all miss setup where their other paths allow it.
+    # Hold may fall to skew_hold_floor, since the hold repair below follows.
+    if {$skew} {
+        read_mode_constraints func
+        skew_leaves -0.10 0.25
+        share_sync_leaves build/$design_name/1_synth.sync $hold_margin
+        load_parasitics $source_spef
+        step_done "useful skew"
+    }
 
     # Keep every register at its size. A resized register takes its clock leaf, reset and scan
     # enable nets back to the router, and those long nets cost the most to route again.

@@ -143,3 +143,35 @@ eco-rtl-cases:
 ci-early-eco: $(ECO_BUILD)/1_synth.v $(KIT_UPDATE_VIEWS) $(KIT_VIEWS)
 	python3 scripts/check_banned.py $(ECO_BUILD)/1_synth.v $(KIT_UPDATE)/banned_cells.txt
 	signoff run signoff/bassoon_nvt_eco.toml --early $(ECO_BUILD)/1_synth.v --out build/signoff/ci-early-eco -j 4
+
+# ECO level layout
+# The kit update's ECO starts from the frozen level's final database under the updated views and
+# writes to the ECO build, whose final stage streams it as the frozen level's does. The frozen
+# level keeps the installed kit, so its database is rebuilt unchanged.
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_FILTER := grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true
+
+$(ECO_STAMPS)/9_eco.sha: $(BUILD)/6_final.odb $(KIT_UPDATE_VIEWS) FORCE
+	$(call stamp,$(BUILD)/6_final.odb flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/clock_drivers.tcl flow/clock_chains.tcl \
+	    flow/stage_timing.tcl $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS),THREADS=$(THREADS))
+
+$(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/9_eco.sha
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@rm -f $(ECO_BUILD)/reports/9_eco_no_access.txt
+	BUILD_DIR=$(ECO_BUILD) ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1 $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/logs/9_eco.log | { $(ECO_FILTER); }
+
+$(ECO_STAMPS)/6_final.sha: $(ECO_BUILD)/9_eco.odb FORCE
+	$(call stamp,$(ECO_BUILD)/9_eco.odb flow/finish.tcl flow/stage_timing.tcl flow/stream_gds.py \
+	    $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS),THREADS=$(THREADS))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/6_final.sha
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	BUILD_DIR=$(ECO_BUILD) FINISH_SOURCE=9_eco $(KIT_UPDATE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/logs/6_final.log | { $(ECO_FILTER); }
+
+$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
+	@test -f $@ || { echo "$@ missing after the ECO level's final stage"; exit 1; }
+
+.PHONY: eco-level
+eco-level: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_BUILD)/1_synth.v
