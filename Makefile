@@ -40,7 +40,7 @@ pdn: $(BUILD)/3_pdn.odb $(foreach mode,$(MODES),$(REPORTS)/3_pdn_$(mode).txt)
 place: $(BUILD)/5_dpl.odb $(foreach mode,$(MODES),$(REPORTS)/5_dpl_$(mode).txt)
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/8_drt.odb
-eco: $(BUILD)/9_eco2.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 kit: $(KIT_VIEWS)
 
@@ -96,20 +96,18 @@ $(eval $(call stage,5_dpl,place_detail,4_gpl,$(CONSTRAINTS)))
 $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_drivers.tcl flow/clock_chains.tcl))
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
-$(eval $(call stage,6_final,finish,9_eco2,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
+$(eval $(call stage,6_final,finish,9_eco,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
-# Two ECO rounds on the routed database repair what routing left. The first repairs on the flow's
-# extraction; the second adds useful skew and repairs each corner on its own RC corner's extraction.
-$(eval $(call stage,9_eco,eco,8_drt,$(CONSTRAINTS) flow/clock_drivers.tcl flow/eco_swap.tcl flow/stage_timing.tcl))
+# The ECO on the routed database repairs what routing left, with useful skew, and repairs each
+# corner on its own RC corner's extraction.
+$(STAMPS)/9_eco.sha: $(BUILD)/8_drt.odb FORCE
+	$(call stamp,$(BUILD)/8_drt.odb flow/eco.tcl $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl flow/clock_chains.tcl \
+	    flow/eco_swap.tcl flow/eco_skew.tcl flow/stage_timing.tcl $(BUILD)/1_synth.sync,THREADS=$(THREADS))
 
-$(STAMPS)/9_eco2.sha: $(BUILD)/9_eco.odb FORCE
-	$(call stamp,$(BUILD)/9_eco.odb flow/eco.tcl $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl flow/clock_chains.tcl \
-	    flow/eco_swap.tcl flow/eco_skew.tcl flow/stage_timing.tcl,THREADS=$(THREADS))
-
-$(BUILD)/9_eco2.odb: $(STAMPS)/9_eco2.sha
+$(BUILD)/9_eco.odb: $(STAMPS)/9_eco.sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/9_eco2_no_access.txt
-	ECO_SOURCE=9_eco ECO_NAME=9_eco2 ECO_SKEW=1 ECO_CORNER_RC=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco2.log \
+	@rm -f $(REPORTS)/9_eco_no_access.txt
+	ECO_SKEW=1 ECO_CORNER_RC=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log \
 	    | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
 
 # the final stage writes these beside its database
