@@ -387,6 +387,62 @@ east-edge paths, and the wider pitch returns half of them. The met5 pitch
 stays at 27.2 um, so the drop stays near 0.4%. An ECO that added 10% to the
 power would add about 0.04 points, far inside the 3% budget.
 
+ECO on the routed database
+--------------------------
+
+Detailed routing leaves hold misses at the SRAM inputs (the capture rule
+moves the macro clocks after the last hold repair of global routing), slew
+misses behind the diodes of the antenna repair, and the setup miss of the
+LLR output registers. ``make eco`` (``flow/eco.tcl``) repairs them in one
+round on the routed database, and ``make final`` streams its result. The
+round takes these steps in order:
+
+1. Extract the source at each corner with the kit's RC rules for that corner
+   (max at ss_100C_1v60, nominal at tt_025C_1v80, min at ff_n40C_1v95), as
+   sign-off extracts it. The flow's one nominal extraction read setup 0.06 ns
+   better at the slow corner than sign-off did; with the corner rules the
+   stage reads the sign-off figures (-0.162 ns setup, -0.262 ns hold on the
+   database of ``36debf0``).
+2. Repair the antennas left on the source's wires, so that their diodes load
+   the nets before the slew repair.
+3. Size the clock drivers for the sink slew.
+4. Useful skew (``flow/eco_skew.tcl``). The LLR output registers load when
+   ``llr_out_ready`` is high or ``llr_out_valid`` is low. That enable reaches
+   the 144 registers of ``llr_out_data`` along the 300 um band through about
+   3.1 ns of buffers and gates at ss_100C_1v60. Their leaves reach them up to
+   0.17 ns before the clock's mean arrival, and the 5% early derate on a 5 ns
+   tree takes about 0.25 ns more, so the path from the port's 8.7 ns budget
+   misses by 0.16 ns. Timing repair found no move on it (-0.157 ns
+   before and after, in a trial round). The same registers drive
+   ``llr_out_*`` with 1.8 ns to spare. For each leaf whose registers all miss
+   setup, a delay cell goes between the leaf's feed and its driver, and steps
+   up the ladder ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s18_2``,
+   ``clkdlybuf4s25_2``, ``clkdlybuf4s50_2`` while the worst setup slack of
+   every path to or from those registers improves, their hold slack stays
+   above -0.10 ns (the hold repair follows) and each register stays within
+   0.25 ns of the clock's mean arrival at every corner (review case R7 allows
+   0.3 ns). The leaf's own driver still drives the registers, so their
+   clock-pin slew does not change. None of the ladder's cells is banned by the
+   kit update.
+5. Synchronizer stages on one leaf. The net between a synchronizer's two
+   stages is kept untouched (``flow/sync_pairs.tcl``), so the hold check
+   between them rests on their clock skew alone, and no hold buffer can mend
+   it. Where the second stage misses hold and both stages' leaves are behind
+   the same clock gates, the first stage moves to the second stage's leaf. Its
+   input is a crossing and its output goes only to the second stage, so no
+   other path changes.
+6. Repair slew, capacitance, setup and hold in both modes, with every register
+   kept at its size (a resized register takes its clock, reset and scan-enable
+   nets back to the router).
+7. Legalize only the new and resized cells, with every other cell locked, and
+   route globally only the nets whose pins changed.
+8. Detailed routing of the changed nets. When the router stops on a pin
+   without an access point (DRT-1231, met on an untouched reset pin), the
+   stage clears that net and routes again in a new session from its
+   checkpoint. Up to two antenna rounds follow, then fill, the supply
+   connections, the legality, antenna and DRC counts, the extraction, and the
+   timing reports.
+
 Kit update
 ----------
 
