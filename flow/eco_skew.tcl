@@ -49,7 +49,7 @@ proc skew_leaves {hold_floor offset_limit} {
     set registers {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || [string match *dlclkp* [[$inst getMaster] getName]]} continue
-        if {[[clock_root [[$inst findITerm CLK] getNet]] getName] ne "clk"} continue
+        if {[[$inst findITerm CLK] getNet] eq "NULL" || [[clock_root [[$inst findITerm CLK] getNet]] getName] ne "clk"} continue
         lappend registers $inst
     }
     set means [dict create]
@@ -62,8 +62,9 @@ proc skew_leaves {hold_floor offset_limit} {
     # leaves of the registers that miss setup
     set leaves [dict create]
     foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        if {[[$end pin] is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [[$end pin] instance]]
-        if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
         set leaf [[$inst findITerm CLK] getNet]
         if {$leaf ne "NULL"} { dict set leaves [$leaf getName] 1 }
     }
@@ -87,7 +88,9 @@ proc skew_leaves {hold_floor offset_limit} {
         # a delay cell between the feed and the leaf's driver, stepped up the ladder
         set buffer [$driver getInst]
         set feed [[$buffer findITerm A] getNet]
-        set name_cell clock_skew_[incr ::skew_count]
+        # A database that has had an ECO already holds clock_skew cells: take the next free name.
+        while {[$block findInst clock_skew_[incr ::skew_count]] ne "NULL" || [$block findNet clock_skew_${::skew_count}_out] ne "NULL"} {}
+        set name_cell clock_skew_$::skew_count
         set cell [odb::dbInst_create $block [$db findMaster [lindex $::skew_ladder 0]] $name_cell]
         set net [odb::dbNet_create $block ${name_cell}_out]
         $net setSigType CLOCK

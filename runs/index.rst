@@ -138,3 +138,21 @@ over the core.
      -
      - 0 markers, 11 antenna nets
      - 50%
+   * - ``08_routed_eco``
+     - 1
+     - routed ECO, extracted per corner (before)
+     - -0.162
+     - -2.734
+     - -0.262
+     -
+     - 0 markers, 11 antenna nets
+     - 50%
+   * - ``08_routed_eco``
+     - 1
+     - routed ECO, flow extraction (after)
+     - +0.032
+     - 0
+     - +0.009
+     -
+     - 0 markers, 0 antenna nets
+     - 51%
