@@ -124,8 +124,9 @@ cell of the clock port into every arc.
 Setup, hold and clock-to-output arcs count from the ``clk`` and
 ``apb_pclk`` ports, so they include the block's clock insertion delay. The
 models also give that delay as ``min_clock_tree_path`` and
-``max_clock_tree_path``. On the routed build of commit ``fd4bf1d``, with the
-final stage's nominal-RC SPEF at every corner, it was:
+``max_clock_tree_path``. In the views of the frozen level's final database
+(``make final`` at commit ``3411fca``, the routed ECO included), with
+sign-off's SPEF of each corner, it is:
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +137,13 @@ final stage's nominal-RC SPEF at every corner, it was:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 4.33 to 6.06 ns
-     - 2.47 to 3.56 ns
-     - 1.72 to 2.58 ns
+     - 4.91 to 6.94 ns
+     - 2.76 to 3.90 ns
+     - 1.81 to 2.56 ns
    * - ``apb_pclk``
-     - 1.13 to 1.24 ns
-     - 0.66 to 0.75 ns
-     - 0.47 to 0.53 ns
+     - 1.23 to 2.14 ns
+     - 0.70 to 1.22 ns
+     - 0.47 to 0.79 ns
 
 Note these points when you use the models:
 
