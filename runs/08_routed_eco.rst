@@ -248,3 +248,13 @@ What is left
   the installed rules and -0.088 ns with the raised ones (cost 0.095 ns),
   +3.047 / +2.874 ns on the LLR inputs and +1.733 / +1.666 ns on the LLR
   outputs, so the margin is not met on the decoder inputs.
+
+Release run
+-----------
+
+``signoff run signoff/bassoon_nvt.toml --release`` on the same database
+(``build/signoff/release``, 5 jobs) passed 28 checks and failed ``clocks``
+and ``electrical``, the two open items, which a release run does not
+accept::
+
+    SIGNOFF FAIL bassoon_nvt (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults

@@ -156,3 +156,21 @@ over the core.
      -
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``09_kit_update_eco``
+     - 1
+     - kit-update ECO, swapped, extracted per corner (before)
+     - -0.061
+     - -0.462
+     - +0.017
+     -
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``09_kit_update_eco``
+     - 1
+     - kit-update ECO, sign-off in parts
+     - +0.013
+     - 0
+     - +0.039
+     -
+     - DRC not run, 0 antenna nets
+     - 51%
