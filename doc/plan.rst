@@ -692,6 +692,13 @@ design must keep at least twice that, 0.27 ns, on every path from or to
 these ports at ss_100C_1v60, so that the ECO has room for the cells it swaps
 as well as the wires.
 
+On the frozen level's final database (``make final`` at commit ``3411fca``)
+``make kit-cost`` reads +0.007 / -0.088 ns (cost 0.095 ns) from the decoder
+inputs, +3.047 / +2.874 ns (0.173 ns) from ``llr_in_*`` and +1.733 /
++1.666 ns (0.067 ns) to ``llr_out_*``. The margin is kept on the LLR paths
+and not on the decoder inputs, where the ECO level recovers the cost with
+useful skew on the LLR output registers (``runs/09_kit_update_eco.rst``).
+
 RTL freeze
 ----------
 
