@@ -207,3 +207,17 @@ raised capacitance, and stand in ``signoff/pending`` with their figures.
 The flow's own nominal extraction after routing read hold at -0.084 ns at
 ff_n40C_1v95, where sign-off's per-corner extraction reads +0.039 ns;
 the sign-off figure is the one that counts.
+
+``eco_function`` passed all five of its checks on the patched RTL and the
+level's final netlist: the bench 16 of 16 (``bench_symbol_cycles`` 950),
+coverage 99.7% of lines and 98.1% of branches, mutants 93.3% and control
+mutants 90.0% with the frozen level's survivors, the RTL match, and the
+gate-level runs 24 of 24.
+
+The ECO level's hand-off views (``make handoff-bassoon_nvt_eco``) were built
+from its final database with the final stage's nominal SPEF at every corner,
+and ``make handoff-check`` passed on both levels (514 ports in every model
+and the abstract). ``make check-clocks``, ``make scan-shift`` and ``make
+check-utilization`` were not run on this level, and neither were DRC and
+LVS of its GDS (a run of both was started in ``build/signoff/eco_decks``
+and had not ended when this record was written).

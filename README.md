@@ -19,47 +19,89 @@ use met1 to met4, and the supply grid met4 and met5.*
 
 ## Targets and results
 
-The block is **not signed off**. The second full pass (`runs/07_closure_pass.rst`)
-rebuilt it from synthesis to a routed GDS with a register stage in the APB
-memory read-back, the outline fixed at the frozen die, met4 straps at twice
-the pitch, clock drivers sized for the sink slew and the SRAM clock chains
-set on routed parasitics. `signoff run` on that database passed DRC and LVS with the kit's decks, the gate-level runs, equivalence, crossings, the grid, IR drop and power, and left slack, clocks, electrical and antenna open (21 checks passed in two `--only` runs). Every open item is listed in
-`signoff/pending` with its figure. The timing ECO on the routed database
-(`make eco`), which is to repair the hold, slew and antenna residue, has not
-yet completed a run, and the late kit update (level `bassoon_nvt_eco`) has
-its views, patch, configuration and checks but no ECO database yet.
+Neither level is signed off.
 
-Layout figures come from the flow of commit `36debf0` (`make final`), the
-sign-off figures from the runs in `build/signoff/pass2` and
-`build/signoff/pass2_decks` (`runs/07_closure_pass.rst`). Timing rests on the SRAMs' typical-only
-view derated by two at the slow corner, so every slack is an estimate.
+**Frozen level `bassoon_nvt`.** The block was built from synthesis to a
+routed GDS by the flow of commit `36debf0` (`runs/07_closure_pass.rst`), and
+the timing ECO on the routed database (`make eco`, then `make final`, at
+commit `3411fca`; `runs/08_routed_eco.rst`) repaired its setup, hold and
+antenna misses. `signoff run` on that final database (`build/signoff/full`,
+with `build/signoff/full_recheck` after the pending rows of the two checks
+that now pass were removed) passes 27 checks, DRC and LVS with the kit's
+decks among them, and leaves two open, each listed in `signoff/pending`
+with its figure and cause: `electrical` (slew behind the antenna diodes,
+and two SRAM output pins over their capacitance) and `clocks` (the `pclk`
+port registers 0.744 ns from the mean against 0.6 ns). `make check-clocks`
+fails on the same `pclk` registers and on clock-pin slew at ss_100C_1v60.
 
-| target | limit | measured | run |
+**ECO level `bassoon_nvt_eco` (late kit update).** The late kit update was absorbed by an ECO on the
+frozen level's final database (`make eco-level`, `runs/09_kit_update_eco.rst`):
+153 banned instances swapped in place, the update's cost on the LLR output
+registers repaired with the same useful skew, 99.59% of the frozen standard
+cells left in place, no banned cell left (`make check-moved`, `make
+check-banned`). `signoff run signoff/bassoon_nvt_eco.toml` ran in parts on
+that ECO database: 20 checks passed in `build/signoff/eco_partial`
+(slack, antenna, the [frozen] ports, pins, pin order and outline among
+them) and `clocks` and `electrical` failed on the same causes as the frozen
+level, listed in `signoff/pending`; bench, coverage, mutants, the RTL match and the gate-level runs (24 of 24) passed on the patched RTL and the level's final netlist in `build/signoff/eco_function`. DRC and LVS of the
+ECO level's GDS were not run for lack of time.
+
+**Release 1.0 is not made.** `signoff run --release` on the frozen level
+(`build/signoff/release`, `runs/08_routed_eco.rst`) passed 28 checks and
+failed `clocks` and `electrical`; no release run was made on the ECO level.
+The slew misses behind the antenna diodes have had three attempts (the
+first route, the repair ahead of the antenna repair in global routing, and
+the routed ECO), and stay listed with their best figure and cause. The
+`pclk` port-register spread has not had three attempts aimed at its cause
+(the 506 um `pclk` leaf), so the release waits for it.
+
+Hand-off views (`make handoff`, checked by `make handoff-check`) are built
+for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
+each corner and the SDC of each mode. The frozen level's SPEFs are sign-off's
+extraction at each corner's RC (`build/signoff/full/parasitics`); the ECO
+level's are the final stage's nominal extraction at every corner, as
+`parasitics.txt` beside them says.
+
+Timing rests on the SRAMs' typical-only view derated by two at the slow
+corner, so every slack, power and IR figure is an estimate.
+
+| target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | -0.162 ns on 63 endpoints (`llr_out_ready` into the LLR output registers), **miss**; the APB read-back miss of the first pass is gone | `runs/07_closure_pass.rst` |
-| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.370 ns | same |
-| hold, both modes, every corner | slack >= 0 | -0.262 ns at ss_100C_1v60, -0.154 ns at ff_n40C_1v95, at the SRAM inputs, **miss** | same |
-| clock slew at register pins | 150 ps at tt_025C_1v80 | 129 ps | same |
-| port registers against the mean clock arrival (R7) | 0.3 ns (`clk`) at every corner; sign-off 0.5 / 0.6 ns | `clk` +0.278 ns at ss_100C_1v60 (`make check-clocks`); `pclk` 0.757 ns against sign-off's 0.6 ns, **miss** | same |
-| SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | every port passes, least margin +0.144 ns at ff_n40C_1v95 | `make check-clocks` |
-| clock insertion delay at the registers, mean | not a limit | `clk` 5.253 / 3.010 / 2.067 ns, `pclk` 1.438 / 0.855 / 0.602 ns at ss / tt / ff; skew 1.103 / 0.679 / 0.475 ns (`clk`) | `make check-clocks` |
-| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 2,559 pins over 0.5 ns at ss_100C_1v60, 4 pins over capacitance, **miss** | `runs/07_closure_pass.rst` |
-| antennas | none | 11 nets over the ratio, **miss** | same |
-| DRC and LVS | clean | both clean (SRAMs not checked inside) | same |
-| power and static IR drop on the workload | 3% per rail, 5 mW per SRAM | 131.8 mW at tt_025C_1v80; 0.379% on VDD, 0.395% on VSS (estimates) | same |
-| die area (goal) | at most 6,570,000 um2 | 6,569,989 um2 (3,236.32 x 2,030.08 um, fixed since the RTL freeze) | same |
-| throughput (`bench_symbol_cycles`) | at most 950 | 950 | bench run `workload` |
-| estimate to class-memory write | at most 8 cycles | 8 cycles | bench run `latency` |
-| size (logic cells, buffers and ties aside) | 74,000 ceiling, about 37,000 planned | 44,031 at `TAPS` = 1 | `make synth` |
-| utilization of the routed layout | 70% of the core less macros | 16.1% | `make check-utilization` |
-| coverage | 90% of lines and branches | 99.7% and 98.1% | `signoff` `coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff` `mutants` |
-| gate-level bench on the synthesized and final netlists | every run | 24 of 24 | `signoff` `gatesim` |
-| equivalence, RTL match, structure, crossings | proved or listed | all pass | same |
-| scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, routed netlist | `make scan-shift` |
-| no unknown control output after reset (four-state) | none | none | `make reset-xcheck` |
-| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Kit update") | not met: `llr_out_ready` paths at -0.162 ns | same |
-| late kit update, ECO level `bassoon_nvt_eco` | every target above, no banned cell, 90% of cells unmoved | views, RTL patch, synthesis (no banned cell) and early sign-off (nothing failed) in place; no ECO database yet | `make ci-early-eco` |
+| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.009 ns | +0.013 ns |
+| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.443 ns | +2.957 ns |
+| hold, both modes, every corner | slack >= 0 | +0.039 ns at ff_n40C_1v95 | +0.039 ns |
+| clock slew at register pins | 150 ps at tt_025C_1v80 | 128 ps | 141 ps |
+| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | `clk` +0.265 ns; `pclk` 0.744 ns, **miss** | `pclk` 0.791 ns, **miss** |
+| SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.139 ns at ff_n40C_1v95 | not measured (`make check-clocks` not run on this level) |
+| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.263 / 3.015 / 2.071 ns (1.174 / 0.745 / 0.538 ns), `pclk` 1.446 / 0.859 / 0.604 ns at ss / tt / ff | `clk` mean 5.524 ns at ss_100C_1v60, skew 1.346 ns (sign-off figures) |
+| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 782 pins over 0.5 ns at ss_100C_1v60 (worst 4.087 ns), 3 pins over capacitance (S1 stats `dout0[10]` 130 fF), **miss** | 1,179 pins over 0.5 ns at ss_100C_1v60 (worst 4.781 ns), 3 pins over capacitance (S1 stats `dout0[10]` 150 fF), **miss** |
+| antennas | none | none | none |
+| DRC and LVS | clean | both clean (SRAMs as black boxes) | not run; the ECO's router reported 0 markers |
+| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 132.0 mW at tt_025C_1v80; 0.379% on VDD, 0.395% on VSS | 133.7 mW; 0.381% on VDD, 0.397% on VSS |
+| die area (goal) | at most 6,570,000 um2 | 6,569,989 um2 (3,236.32 x 2,030.08 um, fixed since the RTL freeze) | the same outline (frozen) |
+| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 99.59% of standard cells in place |
+| throughput (`bench_symbol_cycles`) | at most 950 | 950 | 950 |
+| estimate to class-memory write | at most 8 cycles | 8 cycles (bench run `latency`) | 8 cycles |
+| size (logic cells, buffers and ties aside) | 74,000 ceiling, about 37,000 planned | 44,031 at `TAPS` = 1 | 44,058 (the patched RTL, updated Liberty) |
+| utilization of the routed layout | 70% of the core less macros | 16.3% (`make check-utilization`) | not run |
+| coverage | 90% of lines and branches | 99.7% and 98.1% | 99.7% and 98.1% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| gate-level bench on the synthesized and final netlists | every run | 24 of 24 | 24 of 24 |
+| equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
+| scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | not run |
+| no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | not run on the patched RTL |
+| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.007 ns on the decoder inputs (the update costs 0.095 ns there) | not applicable: the update is in |
+
+Sources: the `bassoon_nvt` column is from `build/signoff/full` and
+`build/signoff/full_recheck` on the final database of commit `3411fca`
+(`runs/08_routed_eco.rst`), `make check-clocks` for R7, S1 and insertion
+delay, and `make kit-cost` for the margin; the `bassoon_nvt_eco` column is
+from `build/signoff/eco_partial` (with `-D final=9_eco`, the ECO database
+that `make eco-level` streams as `build/bassoon_nvt_eco/6_final`) and
+`build/signoff/eco_function` (on the level's final views), and from `make check-moved`
+and `make check-banned` on the same database (`runs/09_kit_update_eco.rst`).
+The ECO level's figures come from the flow of commit `3411fca` with the
+name fix of `flow/eco_skew.tcl` (commit `66830e5`).
 
 Four mutants survive. The report's `late_seen` mutant is equivalent (an ABC
 proof of it needs 26 s of CPU, beyond the sign-off tool's 20 s limit), and
@@ -95,13 +137,14 @@ into the repository; run-time copies of views go under `build/`.
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist (Icarus, kit cell models) and checks each chain's length; `ODB=build/bassoon_nvt/5_dpl.odb` takes the placed one |
 | `make check-clocks`, `make check-utilization` | clock skew, insertion delay, port-register spread, SRAM capture margin and clock-pin slew at every corner and mode; utilization of the final layout |
 | `make own-checks` | `scan-shift`, `reset-xcheck`, `check-clocks` and `check-utilization`, all run, failing if any fails |
-| `make signoff` | builds to the GDS, runs `signoff run signoff/bassoon_nvt.toml` in both modes and then `make own-checks` |
+| `make signoff` | builds both levels to their GDS, runs `signoff run` on `signoff/bassoon_nvt.toml` and `signoff/bassoon_nvt_eco.toml`, `make own-checks` on each level's final database (the ECO level's with the updated views), and `make check-banned` and `make check-moved`; it fails if any of them fails |
 | `make reset-xcheck` | a four-state Icarus run of the RTL in which no control output may be unknown after reset |
 | `make kit-update` | writes the late kit update's views into `build/kit_update/` (Liberty without the banned cells, raised wire capacitance in the layer RC, technology LEF and extraction rules); `make kit-update-cases` runs its bad inputs |
 | `make eco-rtl`, `make eco-synth` | the ECO level's sources (the RTL with `eco/*.patch` applied to a copy) and their synthesis with the updated Liberty |
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`) |
+| `make eco` | the ECO round on the routed database (`flow/eco.tcl` with `flow/eco_skew.tcl`), whose result `make final` streams |
+| `make eco-level` | the kit update's ECO on the frozen level's final database and its final views, in `build/bassoon_nvt_eco/` |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
 `TAPS` (1 to 3, default 1) and `THREADS` (default 8, pinned so that runs
