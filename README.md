@@ -107,7 +107,11 @@ Four mutants survive. The report's `late_seen` mutant is equivalent (an ABC
 proof of it needs 26 s of CPU, beyond the sign-off tool's 20 s limit), and
 the registers `read_captured`, `skid_count` and `s4_valid` without their
 reset change no output that the specification defines, because each clears
-within the reset's own edges or is reloaded before use. An estimate sent
+within the reset's own edges or is reloaded before use. A run of the
+sign-off's mutant draw on a clean clone found another survivor in place of
+`late_seen`: bit 2 of the constant in `position = 4'(i)` of
+`u_classify.floor_lg` inverted. It is not yet killed: the bench lacks a case
+that tells that bit apart, and none has been written. An estimate sent
 more than two edges ahead of its equalized pair can hold `eq_ready` low
 until a core reset; the specification calls that input unsupported.
 
