@@ -197,6 +197,7 @@ module bassoon_nvt_tb;
   int           prone_amp;
   int           impulse_mask;
   bit           mixed_noise;
+  real          residual_amplitude [MAX_SYMBOLS];
   int           factor_table [64];
   bit [15:0]    reports_seen [$];
 
@@ -278,8 +279,17 @@ module bassoon_nvt_tb;
         sigma = noise_sigma;
         if (mixed_noise && $urandom_range(0, 99) < 40)
           sigma = 48.0;
-        n_i = gauss() * sigma;
-        n_q = gauss() * sigma;
+
+        // draw a fixed-magnitude residual at a random phase, or Gaussian noise
+        if (residual_amplitude[s] > 0.0) begin
+          real angle;
+          angle = 6.2831853 * $urandom_range(0, 65535) / 65536.0;
+          n_i = residual_amplitude[s] * $cos(angle);
+          n_q = residual_amplitude[s] * $sin(angle);
+        end else begin
+          n_i = gauss() * sigma;
+          n_q = gauss() * sigma;
+        end
         if (b >= ingress_first && b < ingress_first + ingress_count) begin
           real phase;
           phase = 0.12 * b + 0.7 * s;
@@ -319,6 +329,8 @@ module bassoon_nvt_tb;
     prone_amp = 500;
     impulse_mask = 0;
     mixed_noise = 0;
+    for (int s = 0; s < MAX_SYMBOLS; s++)
+      residual_amplitude[s] = 0.0;
   endfunction
 
   // Session control
@@ -869,9 +881,51 @@ module bassoon_nvt_tb;
     apb_presetn = 1;
   endtask
 
+  // Per-run bookkeeping
+
+  // Leave the clock edge count, reset times and APB master state alone, since they follow the block.
+  function automatic void clear_run_state();
+    // relax latency and stop offers during reset
+    exact_latency = 0;
+    discard_mode = 0;
+    discard_pct = 0;
+    dummy_offers = 0;
+
+    // clear session plan and progress
+    session_on = 0;
+    nsym = 0;
+    eq_sym = 0;
+    est_sym = 0;
+    llr_sym = 0;
+    llr_accepted = 0;
+    llr_taken = 0;
+    max_in_block = 0;
+    symbol_cycles = 0;
+    sweep_pairs = 0;
+    sweep_gap = 0;
+    llr_after_est = 1;
+    est_after_llr = 1;
+
+    // return the decoder side to always ready
+    ready_mode = READY_HIGH;
+    ready_low_left = 0;
+    drop_pct = 0;
+    short_pct = 0;
+    long_pct = 0;
+    sweep_start = 0;
+    sweep_len = 0;
+
+    // drop reports and clear the APB stop request
+    reports_seen.delete();
+    apb_stop = 0;
+  endfunction
+
   // Run both clocks with the resets high before asserting them, so that the reset
   // synchronizers fill and give a falling edge. A reset that is low from time zero
   // has no edge, and registers behind a closed clock gate would miss it.
+  //
+  // A test that follows another in the same run starts from here as well, so the
+  // bookkeeping of the earlier test is cleared together with the model.
   task automatic power_up();
     repeat (4) @(negedge apb_pclk);
     powered = 1;
@@ -879,6 +933,9 @@ module bassoon_nvt_tb;
     apb_presetn = 0;
     core_fall_ns = $realtime;
     model.core_reset(edge_count);
+    clear_run_state();
+    $display("[%s] edge %0d: both resets asserted, session and report bookkeeping cleared", test_name,
+             edge_count);
     repeat (8) @(negedge apb_pclk);
     apb_presetn = 1;
     #3.3;
@@ -1839,6 +1896,79 @@ module bassoon_nvt_tb;
     apb_read(A_FLOOR, data);
   endtask
 
+  // Noise floor at every leading-one position
+
+  // Floor position after symbol n
+  function automatic int floor_position(int n);
+    return n < 15 ? n : 15;
+  endfunction
+
+  task automatic test_floor_sweep();
+    localparam int SYMBOLS = 17;
+    int data;
+    power_up();
+    fork
+      begin
+        read_id();
+
+        // program a distinct factor per scale index
+        for (int i = 0; i < 64; i++)
+          apb_write(A_FACTOR + 4 * i, 16 + 3 * i);
+        $display("[%s] FACTOR table programmed with a distinct factor per scale index", test_name);
+
+        // turn off variance, floor and impulse averaging
+        apb_write(A_AVG, 'h0000_0020);
+      end
+      wait_init();
+    join
+    default_scenario();
+    ingress_count = 0;
+    prone_mask = 0;
+    exact_latency = 1;
+    ready_mode = READY_HIGH;
+
+    // Each symbol sets the floor that the next one is tested against, so symbols 1 to 16 see a floor
+    // whose leading one is at bits 0 to 15 and whose level lg(v) - lg(Fi) + 8 is near 9, far from both
+    // clamps. A residual of fixed magnitude 4*sqrt(P + 0.5) gives every bin a variance of about P, and
+    // Fi then settles at 1900/2048 of P. P = 1.5 * 2^n keeps Fi inside the octave of bit n.
+    for (int first = 0; first < SYMBOLS; first += MAX_SYMBOLS) begin
+      int count;
+      count = SYMBOLS - first < MAX_SYMBOLS ? SYMBOLS - first : MAX_SYMBOLS;
+
+      // set the residual of each symbol
+      for (int s = 0; s < count; s++)
+        residual_amplitude[s] = 4.0 * $sqrt(1.5 * (1 << floor_position(first + s)) + 0.5);
+      plan_session(count, 1000, 8);
+      launch_session();
+
+      // check the floor after each symbol
+      for (int s = 0; s < count; s++) begin
+        int n;
+        int position;
+        n = first + s;
+        position = floor_position(n);
+        while (session_on && reports_seen.size() < n + 1)
+          @(negedge clk);
+        if (reports_seen.size() < n + 1) begin
+          fail($sformatf("session ended with %0d reports for %0d symbols", reports_seen.size(), SYMBOLS));
+          break;
+        end
+        apb_read(A_FLOOR, data);
+        $display("[%s] edge %0d: after symbol %0d, floor Fi = %0d, expected leading one at bit %0d", test_name,
+                 edge_count, n, data, position);
+        if ((data >> position) != 1)
+          fail($sformatf("stimulus: floor Fi = %0d after symbol %0d, expected its leading one at bit %0d", data, n,
+                         position));
+      end
+      wait_session();
+    end
+
+    // Read the class words of the last symbol here, since no LLR pair reads them.
+    $display("[%s] edge %0d: reading class words of the last symbol", test_name, edge_count);
+    foreach (SAMPLE_BINS[i])
+      mem_read(MEM_CLASS, SAMPLE_BINS[i], data);
+  endtask
+
   // Main
 
   initial begin
@@ -1888,36 +2018,12 @@ module bassoon_nvt_tb;
     est_kind = EST_NONE;
     fire_eq = 0;
     fire_llr = 0;
-    exact_latency = 0;
-    discard_mode = 0;
-    discard_pct = 0;
-    dummy_offers = 0;
-    session_on = 0;
-    nsym = 0;
-    eq_sym = 0;
-    est_sym = 0;
-    llr_sym = 0;
-    llr_accepted = 0;
-    llr_taken = 0;
-    max_in_block = 0;
-    symbol_cycles = 0;
-    ready_mode = READY_HIGH;
-    ready_low_left = 0;
-    drop_pct = 0;
-    short_pct = 0;
-    long_pct = 0;
-    sweep_start = 0;
-    sweep_len = 0;
-    sweep_pairs = 0;
-    sweep_gap = 0;
-    llr_after_est = 1;
-    est_after_llr = 1;
     xfer_busy = 0;
     xfer_abort = 0;
-    apb_stop = 0;
     last_prdata = 0;
     xfer_start_ns = 0.0;
     xfer_cycles = 0;
+    clear_run_state();
     default_scenario();
 
     watchdog_us = 400.0;
@@ -1941,8 +2047,14 @@ module bassoon_nvt_tb;
       "both_resets":  test_both_resets();
       "classes":      test_classes();
       "latency":      test_latency();
-      "config":       test_config();
+      "config":       begin
+        test_config();
+
+        // sweep the floor over every leading-one position after a fresh reset
+        test_floor_sweep();
+      end
       "late_end":     test_late_end();
+      "floor_sweep":  test_floor_sweep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_edges(20);
