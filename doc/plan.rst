@@ -443,6 +443,43 @@ round takes these steps in order:
    connections, the legality, antenna and DRC counts, the extraction, and the
    timing reports.
 
+Electrical round
+~~~~~~~~~~~~~~~~
+
+The antenna rounds of the ECO load nets with diodes after its slew repair,
+and the sign-off of its result still found 782 pins over the 0.5 ns slew
+limit at ss_100C_1v60 and an SRAM output over its capacitance limit. Most of
+them sit on three kinds of net:
+
+- The fanout trees of ``scan_en`` and ``scan_mode``. Both modes hold these
+  ports constant by case analysis, and the resizer leaves a constant net
+  alone, so the trees kept the small buffers of placement over spans of up
+  to 2.4 mm (a ``buf_4`` driving 2,372 um and 53 diodes). Sign-off judges
+  slew on them all the same, and the shift mode needs them to settle.
+- Long nets that detailed routing took round a detour (a ``clkbuf_16``
+  driving 0.80 pF of wire to one load 424 um away).
+- The diodes themselves, which the antenna rounds hang at the far ends of
+  the longest wires.
+
+``make eco`` therefore runs a second round (``9_eco_electrical``, setting
+``ECO_ELECTRICAL``) on the first round's database. It reads the nets over
+the limit at ss_100C_1v60 from the extracted source with the scan controls
+free, takes their diodes off, and gives each group of loads within 200 um a
+``buf_8`` at the group's centre (an SRAM output one buffer at its pin). A
+clock net only loses its diodes and is routed again, since a new buffer would
+move its registers' arrival. Every changed net is then estimated again in
+place of its extracted wires, and the resizer repairs slew and capacitance
+with the scan controls free and margins of 20% and 10%. A second pass takes
+what the first left. The rest of the round is the one above, without useful
+skew. The kit update's ECO runs the same steps inside its one round.
+
+The round also moves the ``pclk`` splits that sit far from their drivers
+(review case R7). A split more than 300 um from its driver moves to the
+nearest driver of the same tree level where that is less than half as far.
+On the database of ``36debf0`` this took ``clock_split_44`` (three
+``prdata`` registers at the north edge) from 501 um to 143 um, and
+``clock_split_45`` and ``clock_split_46`` from about 490 um to 180 um.
+
 Kit update
 ----------
 

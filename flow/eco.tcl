@@ -6,6 +6,8 @@ source flow/eco_swap.tcl
 # Useful skew (flow/eco_skew.tcl) and an extraction at each corner's RC are steps that a run asks for.
 set skew [expr {[setting ECO_SKEW ""] ne ""}]
 set corner_rc [expr {[setting ECO_CORNER_RC ""] ne ""}]
+set electrical [expr {[setting ECO_ELECTRICAL ""] ne ""}]
+if {$electrical} { source flow/eco_electrical.tcl }
 if {$skew} {
     source flow/clock_chains.tcl
     source flow/eco_skew.tcl
@@ -29,6 +31,7 @@ proc step_done {name} {
 # Slack, slew and capacitance misses, and the register clock pins over 150 ps at the typical
 # corner, in both modes. The parasitics already loaded stay, since both SDCs set the same loads.
 set eco_figures [dict create]
+set eco_reroute_nets {}
 proc measure {label} {
     set scenes [list [sta::find_scene $::typical_corner]]
     foreach mode {func shift} {
@@ -273,6 +276,37 @@ if {$resume} {
     measure before
     step_done "measuring"
 
+    # Rebuild the nets that miss the slew or capacitance limit on their routed wires, and hang the
+    # pclk splits that sit far from their drivers on nearer ones of the same level. Every changed
+    # net, the resizer's too, is estimated from then on, since its extracted wires no longer fit.
+    # A second pass takes the nets that the first pass's repair left.
+    if {$electrical} {
+        reparent_far_clock_buffers clknet_3_*_0_apb_pclk 300
+        set extracted $source_spef
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            read_mode_constraints func
+            free_scan_controls
+            set nets [slow_nets 0.5]
+            if {$pass == 3 || ![llength $nets]} break
+            rebuild_slow_nets $nets 200 sky130_fd_sc_hd__buf_8
+            set stale [changed_nets $frozen]
+            dict for {corner spef} $extracted {
+                spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
+                dict set source_spef $corner $build_dir/${eco_name}_kept_$corner.spef
+            }
+            load_parasitics $source_spef
+            free_scan_controls
+            repair_design -max_utilization $max_repair_utilization -slew_margin 20 -cap_margin 10
+            step_done "electrical pass $pass"
+        }
+        puts "eco: [llength $nets] nets over the limits after the electrical passes"
+        set stale [changed_nets $frozen]
+        dict for {corner spef} $extracted {
+            spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
+        }
+        load_parasitics $source_spef
+    }
+
     # Size the clock buffers first, so that timing repair sees their arrivals. Sign-off holds the
     # clock slew at register pins to 0.15 ns at tt_025C_1v80, about 0.24 ns at ss_100C_1v60.
     read_mode_constraints func
@@ -302,7 +336,13 @@ if {$resume} {
     set_placement_padding -masters $tie_cell -left 1 -right 1
     foreach mode {shift func} {
         read_mode_constraints $mode
-        repair_design -max_utilization $max_repair_utilization
+        if {$electrical} {
+            free_scan_controls
+            repair_design -max_utilization $max_repair_utilization -slew_margin 20 -cap_margin 10
+            read_mode_constraints $mode
+        } else {
+            repair_design -max_utilization $max_repair_utilization
+        }
         repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
         repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
     }
@@ -356,6 +396,7 @@ if {$resume} {
         dict incr changes removed
         foreach {pin net} [lindex $state 3] { dict set changed_nets $net 1 }
     }
+    foreach name $::eco_reroute_nets { dict set changed_nets $name 1 }
     dict set changes nets [dict size $changed_nets]
     dict set changes in_place_pct [format %.1f $in_place]
     puts [format "eco: %d cells added, %d resized, %d moved, %d rewired, %d removed, %d nets changed,\
@@ -380,6 +421,15 @@ if {$resume} {
 
     save_repair
     write_checkpoint ${eco_name}_grt
+
+    # After the electrical passes, whose diodes leave this session, the antenna repair stopped
+    # with a segmentation fault (RepairAntennas::setDiodeLoc, after 59 minutes of detailed
+    # routing). Routing therefore goes on in a new session from the checkpoint.
+    if {$electrical} {
+        puts "eco: routing in a new session"
+        exec env ECO_RESUME=route ECO_ATTEMPT=$::attempt openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+        exit 0
+    }
 }
 
 # Clear the nets of the pins that stopped the router in earlier runs.

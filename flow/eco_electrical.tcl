@@ -1,0 +1,209 @@
+# Bassoon-NVT electrical repair on the routed database
+
+set diode_cell sky130_fd_sc_hd__diode_2
+
+# Lift the case analysis on the scan controls for a repair. Both modes hold scan_en and scan_mode
+# constant, and the resizer leaves constant nets alone, so their fanout trees kept the small
+# buffers of placement over spans of up to 2.4 mm.
+proc free_scan_controls {} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+}
+
+# Nets with a pin over the slew or capacitance limit at the slow corner, read from the report.
+proc slow_nets {limit} {
+    set report $::report_dir/${::eco_name}_slow_pins.rpt
+    set_max_transition $limit [current_design]
+    set_max_transition $limit -clock_path [all_clocks]
+    report_check_types -max_slew -max_capacitance -violators -corner $::slow_corner > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set nets [dict create]
+    set unread 0
+    foreach line $lines {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+            if {[get_ports -quiet [lindex $line 0]] ne ""} continue
+            incr unread
+            puts "eco: no pin [lindex $line 0] in $report"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set nets [[sta::sta_to_db_net $net] getName] 1 }
+    }
+    if {$unread} { error "eco: $unread pins of $report not found" }
+    return [dict keys $nets]
+}
+
+# Split a load list into groups whose bounding box spans at most span um, along the longer side.
+proc load_groups {iterms span} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {[llength $iterms] == 1 || $dx + $dy <= $span * $dbu} { return [list $iterms] }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set keyed [lsort -integer -index 0 [lmap iterm $iterms { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] { lindex $entry 1 }]
+    set high [lmap entry [lrange $keyed $half end] { lindex $entry 1 }]
+    concat [load_groups $low $span] [load_groups $high $span]
+}
+
+# Mean location of a group of pins in um.
+proc group_center {iterms} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+    }
+    list [expr {double($x) / [llength $iterms] / $dbu}] [expr {double($y) / [llength $iterms] / $dbu}]
+}
+
+# Rebuild the nets that miss the limits on routed wires. Diodes go, since the nets are routed
+# again and the antenna rounds put back what the new wires need. A signal net's loads get a buffer
+# for each group within span um, and an SRAM output one buffer at the pin, so that the macro
+# drives only a short stub. A clock net is routed again without a new buffer, which would move
+# its registers' arrival.
+proc rebuild_slow_nets {nets span buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffered 0
+    set rerouted 0
+    set diodes 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: no net $name" }
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "eco: $name has no driving cell, left as it is"
+            continue
+        }
+
+        # remove the diodes
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $::diode_cell} {
+                $iterm disconnect
+                odb::dbInst_destroy $inst
+                incr diodes
+            }
+        }
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {![llength $loads]} continue
+
+        # route a clock net again
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend ::eco_reroute_nets $name
+            incr rerouted
+            continue
+        }
+
+        # buffer an SRAM output at its pin
+        set from [group_center [list $driver]]
+        if {[[[$driver getInst] getMaster] isBlock]} {
+            set groups [list $loads]
+        } else {
+            set groups [load_groups $loads $span]
+        }
+        set master [[ord::get_db] findMaster $buffer_cell]
+        set count 0
+        foreach group $groups {
+            lassign [expr {[[[$driver getInst] getMaster] isBlock] ? $from : [group_center $group]}] x y
+
+            # A database that has had this repair already holds eco_slew cells: take the next free name.
+            while {[$block findInst eco_slew_[incr ::slew_buffer_count]] ne "NULL" || [$block findNet eco_slew_${::slew_buffer_count}_out] ne "NULL"} {}
+            set cell [odb::dbInst_create $block $master eco_slew_$::slew_buffer_count]
+            set out [odb::dbNet_create $block eco_slew_${::slew_buffer_count}_out]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$cell findITerm A] connect $net
+            [$cell findITerm X] connect $out
+            $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $cell setPlacementStatus PLACED
+            incr count
+        }
+        incr buffered $count
+    }
+    puts "eco: [llength $nets] slow nets, $buffered buffers added, $rerouted clock nets to route again, $diodes diodes removed"
+}
+
+# Hang a clock buffer that sits far from its driver on the nearest driver of the same tree level,
+# where that is less than half as far. A level is the set of nets that match the pattern.
+proc reparent_far_clock_buffers {pattern reach} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set level [lmap net [$block getNets] { if {[string match $pattern [$net getName]] && [$net getFirstOutput] ne "NULL"} { set net } else continue }]
+    set moved 0
+    foreach net $level {
+        lassign [[$net getFirstOutput] getAvgXY] -> driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] -> x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $reach * $dbu} continue
+            set best ""
+            set best_distance $distance
+            foreach other $level {
+                if {$other eq $net} continue
+                lassign [[$other getFirstOutput] getAvgXY] -> other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    set best $other
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq "" || $best_distance > $distance / 2} continue
+            $iterm disconnect
+            $iterm connect $best
+            lappend ::eco_reroute_nets [$net getName] [$best getName]
+            incr moved
+            puts [format "eco: %s moved from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$net getName] \
+                [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+        }
+    }
+    return $moved
+}
+
+# Nets whose pins changed since a record of cell_state by cell name.
+proc changed_nets {recorded} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set state [cell_state $inst]
+        if {[dict exists $recorded $name]} {
+            set old [dict get $recorded $name]
+            dict unset recorded $name
+            if {[lindex $old 3] eq [lindex $state 3]} continue
+            foreach {pin net} [lindex $old 3] { dict set nets $net 1 }
+        }
+        foreach {pin net} [lindex $state 3] { dict set nets $net 1 }
+    }
+    dict for {name state} $recorded {
+        foreach {pin net} [lindex $state 3] { dict set nets $net 1 }
+    }
+    foreach name $::eco_reroute_nets { dict set nets $name 1 }
+    dict keys $nets
+}
+
+# Write a copy of a SPEF without the nets that changed, so that they are estimated again.
+proc spef_without {spef nets out} {
+    set file [open $out.nets w]
+    puts $file [join $nets \n]
+    close $file
+    exec python3 flow/spef_drop.py $spef $out.nets $out
+}
