@@ -30,7 +30,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 MODES := func shift
 STAGES := 2_floorplan 3_pdn 4_gpl 5_dpl
 
-.PHONY: all synth floorplan pdn place cts route eco final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
+.PHONY: all synth floorplan pdn place cts route eco eco-electrical final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
     check-clocks check-utilization kit-cost own-checks signoff kit FORCE
 all: final
 
@@ -40,7 +40,8 @@ pdn: $(BUILD)/3_pdn.odb $(foreach mode,$(MODES),$(REPORTS)/3_pdn_$(mode).txt)
 place: $(BUILD)/5_dpl.odb $(foreach mode,$(MODES),$(REPORTS)/5_dpl_$(mode).txt)
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/8_drt.odb
-eco: $(BUILD)/9_eco_electrical.odb
+eco: $(BUILD)/9_eco.odb
+eco-electrical: $(BUILD)/9_eco_electrical.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 kit: $(KIT_VIEWS)
 
@@ -96,7 +97,7 @@ $(eval $(call stage,5_dpl,place_detail,4_gpl,$(CONSTRAINTS)))
 $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_drivers.tcl flow/clock_chains.tcl))
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
-$(eval $(call stage,6_final,finish,9_eco_electrical,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
+$(eval $(call stage,6_final,finish,9_eco,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
 # The ECO on the routed database repairs what routing left, with useful skew, and repairs each
 # corner on its own RC corner's extraction.
@@ -111,7 +112,9 @@ $(BUILD)/9_eco.odb: $(STAMPS)/9_eco.sha
 	    | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
 
 # A second round on the ECO's database rebuilds the nets that its antenna rounds and detours left
-# over the slew and capacitance limits, and moves the far pclk splits.
+# over the slew and capacitance limits, and moves the far pclk splits. It stops with a segmentation
+# fault in the antenna repair after detailed routing (runs/10_electrical_round.rst), so it is a
+# target of its own (make eco-electrical) and the final stage still streams the first round.
 ELECTRICAL_INPUTS := flow/eco.tcl flow/eco_electrical.tcl flow/spef_drop.py $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl \
     flow/eco_swap.tcl flow/stage_timing.tcl
 

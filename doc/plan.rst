@@ -461,8 +461,8 @@ them sit on three kinds of net:
 - The diodes themselves, which the antenna rounds hang at the far ends of
   the longest wires.
 
-``make eco`` therefore runs a second round (``9_eco_electrical``, setting
-``ECO_ELECTRICAL``) on the first round's database. It reads the nets over
+A second round (``make eco-electrical``, stage ``9_eco_electrical``,
+setting ``ECO_ELECTRICAL``) runs on the first round's database. It reads the nets over
 the limit at ss_100C_1v60 from the extracted source with the scan controls
 free, takes their diodes off, and gives each group of loads within 200 um a
 ``buf_8`` at the group's centre (an SRAM output one buffer at its pin). A
@@ -471,12 +471,17 @@ move its registers' arrival. Every changed net is then estimated again in
 place of its extracted wires, and the resizer repairs slew and capacitance
 with the scan controls free and margins of 20% and 10%. A second pass takes
 what the first left. The rest of the round is the one above, without useful
-skew. The kit update's ECO runs the same steps inside its one round.
+skew, with detailed routing in a new session and a checkpoint after it.
+
+The round has not yet finished. OpenROAD stops with a segmentation fault in
+the antenna repair after its detailed route (``runs/10_electrical_round.rst``),
+so ``make final`` still streams the first round, and the kit update's round
+leaves these steps out.
 
 The round also moves the ``pclk`` splits that sit far from their drivers
 (review case R7). A split more than 300 um from its driver moves to the
 nearest driver of the same tree level where that is less than half as far.
-On the database of ``36debf0`` this took ``clock_split_44`` (three
+On the final database of ``3411fca`` this took ``clock_split_44`` (three
 ``prdata`` registers at the north edge) from 501 um to 143 um, and
 ``clock_split_45`` and ``clock_split_46`` from about 490 um to 180 um.
 

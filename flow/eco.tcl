@@ -303,6 +303,7 @@ if {$resume} {
         set stale [changed_nets $frozen]
         dict for {corner spef} $extracted {
             spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
+            dict set source_spef $corner $build_dir/${eco_name}_kept_$corner.spef
         }
         load_parasitics $source_spef
     }
@@ -444,6 +445,9 @@ if {[file exists $report_dir/${eco_name}_no_access.txt]} {
 # route and repair antennas on the new wires
 route_eco route
 step_done "detailed routing"
+
+# keep the routed database ahead of the antenna rounds
+if {$electrical} { write_checkpoint ${eco_name}_drt }
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
     puts "eco: antenna repair round $round"
     hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30

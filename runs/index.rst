@@ -174,3 +174,12 @@ over the core.
      -
      - DRC not run, 0 antenna nets
      - 51%
+   * - ``10_electrical_round``
+     - 1
+     - second ECO round, stopped in the antenna repair after detailed routing
+     - 0.000 (before routing)
+     - 0
+     - +0.050 (before routing)
+     -
+     - 0 markers after detailed routing, 78 antenna nets unrepaired
+     - 51%

@@ -48,12 +48,15 @@ ECO level's GDS were not run for lack of time.
 
 **Release 1.0 is not made.** `signoff run --release` on the frozen level
 (`build/signoff/release`, `runs/08_routed_eco.rst`) passed 28 checks and
-failed `clocks` and `electrical`; no release run was made on the ECO level.
-The slew misses behind the antenna diodes have had three attempts (the
-first route, the repair ahead of the antenna repair in global routing, and
-the routed ECO), and stay listed with their best figure and cause. The
-`pclk` port-register spread has not had three attempts aimed at its cause
-(the 506 um `pclk` leaf), so the release waits for it.
+failed `clocks` and `electrical`. The slew misses have had four attempts
+(the first route, the repair ahead of the antenna repair in global routing,
+the routed ECO, and a second ECO round that rebuilds the slow nets), and
+stay listed with their best figure and cause. The second round
+(`make eco-electrical`, `runs/10_electrical_round.rst`) also took the first
+attempt at the `pclk` spread (it moves the far `pclk` splits), but OpenROAD
+stopped with a segmentation fault in its antenna repair after detailed
+routing, twice at the same point, so neither cause has a routed result yet
+and the release waits for it.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
@@ -110,8 +113,10 @@ reset change no output that the specification defines, because each clears
 within the reset's own edges or is reloaded before use. A run of the
 sign-off's mutant draw on a clean clone found another survivor in place of
 `late_seen`: bit 2 of the constant in `position = 4'(i)` of
-`u_classify.floor_lg` inverted. It is not yet killed: the bench lacks a case
-that tells that bit apart, and none has been written. An estimate sent
+`u_classify.floor_lg` inverted. The bench's `config` run now ends with a
+sweep of the noise floor over every leading-one position, which fails on
+that mutant at every loop iteration (run directly against a mutated copy of
+the RTL; the sign-off's draw did not pick it again). An estimate sent
 more than two edges ahead of its equalized pair can hold `eq_ready` low
 until a core reset; the specification calls that input unsupported.
 
@@ -148,6 +153,7 @@ into the repository; run-time copies of views go under `build/`.
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
 | `make eco` | the ECO round on the routed database (`flow/eco.tcl` with `flow/eco_skew.tcl`), whose result `make final` streams |
+| `make eco-electrical` | a second ECO round that rebuilds the nets over the slew and capacitance limits and moves the far `pclk` splits (`flow/eco_electrical.tcl`); it does not yet finish (`runs/10_electrical_round.rst`) and is not part of `make final` |
 | `make eco-level` | the kit update's ECO on the frozen level's final database and its final views, in `build/bassoon_nvt_eco/` |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
