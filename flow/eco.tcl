@@ -7,7 +7,8 @@ source flow/eco_swap.tcl
 set skew [expr {[setting ECO_SKEW ""] ne ""}]
 set corner_rc [expr {[setting ECO_CORNER_RC ""] ne ""}]
 set electrical [expr {[setting ECO_ELECTRICAL ""] ne ""}]
-if {$electrical} { source flow/eco_electrical.tcl }
+set clock_moves [expr {[setting ECO_CLOCK_MOVES ""] ne ""}]
+if {$electrical || $clock_moves} { source flow/eco_electrical.tcl }
 if {$skew} {
     source flow/clock_chains.tcl
     source flow/eco_skew.tcl
@@ -276,6 +277,19 @@ if {$resume} {
     measure before
     step_done "measuring"
 
+    # Hang the pclk splits that sit far from their drivers on nearer ones of the same level, and
+    # estimate the changed clock nets again.
+    if {$clock_moves && !$electrical} {
+        reparent_far_clock_buffers clknet_3_*_0_apb_pclk 300
+        set stale [changed_nets $frozen]
+        dict for {corner spef} $source_spef {
+            spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
+            dict set source_spef $corner $build_dir/${eco_name}_kept_$corner.spef
+        }
+        load_parasitics $source_spef
+        step_done "clock moves"
+    }
+
     # Rebuild the nets that miss the slew or capacitance limit on their routed wires, and hang the
     # pclk splits that sit far from their drivers on nearer ones of the same level. Every changed
     # net, the resizer's too, is estimated from then on, since its extracted wires no longer fit.
@@ -447,7 +461,7 @@ route_eco route
 step_done "detailed routing"
 
 # keep the routed database ahead of the antenna rounds
-if {$electrical} { write_checkpoint ${eco_name}_drt }
+if {$electrical || $clock_moves} { write_checkpoint ${eco_name}_drt }
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
     puts "eco: antenna repair round $round"
     hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
