@@ -478,12 +478,21 @@ the antenna repair after its detailed route (``runs/10_electrical_round.rst``),
 so ``make final`` still streams the first round, and the kit update's round
 leaves these steps out.
 
-The round also moves the ``pclk`` splits that sit far from their drivers
-(review case R7). A split more than 300 um from its driver moves to the
-nearest driver of the same tree level where that is less than half as far.
-On the final database of ``3411fca`` this took ``clock_split_44`` (three
-``prdata`` registers at the north edge) from 501 um to 143 um, and
-``clock_split_45`` and ``clock_split_46`` from about 490 um to 180 um.
+Far pclk splits
+~~~~~~~~~~~~~~~
+
+Three ``pclk`` splits hung on level-3 nets about 500 um from their drivers,
+and the ``prdata`` registers behind them were clocked 0.744 ns after the
+mean at ss_100C_1v60 (review case R7 allows 0.3 ns, sign-off 0.6 ns).
+``make eco`` therefore runs a second round (``9_eco_clock``, setting
+``ECO_CLOCK_MOVES``) on the first round's database, and ``make final``
+streams it. A split more than 300 um from its driver moves to the nearest
+driver of the same tree level where that is less than half as far, the
+moved clock nets are estimated again, and the round's repair and routing
+follow as above. On the first round's database this took
+``clock_split_44`` (three ``prdata`` registers at the north edge) from
+501 um to 143 um, and ``clock_split_45`` and ``clock_split_46`` from about
+490 um to 180 um. The electrical round takes the same step.
 
 Kit update
 ----------

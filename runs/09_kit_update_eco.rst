@@ -221,3 +221,35 @@ and the abstract). ``make check-clocks``, ``make scan-shift`` and ``make
 check-utilization`` were not run on this level, and neither were DRC and
 LVS of its GDS (a run of both was started in ``build/signoff/eco_decks``
 and had not ended when this record was written).
+
+Release run and own checks
+--------------------------
+
+A later ``signoff run signoff/bassoon_nvt_eco.toml --release`` on the same
+ECO database (``build/signoff/release_eco``, 6 jobs, 57 minutes), with the
+bench's ``config`` run now ending in the noise-floor sweep, passed 28
+checks, DRC (0 violations, 51 minutes) and LVS with the kit's decks among
+them, the gate-level runs 24 of 24 and the [frozen] table. It failed the
+two open items and ``record``::
+
+    FAIL  clocks       15 of 16 items passed, 846 s
+            fail port_skew/func/ss_100C_1v60/pclk: 0.79133 ns (at most 0.6), u_bridge.prdata[22]$_DFFE_PN0P_/CLK at 2.373, mean 1.582; 12 of 78 port registers over
+            error run: runs/signoff.csv has no row for bassoon_nvt_eco: run once with --record, and commit it
+    SIGNOFF FAIL bassoon_nvt_eco (not signed off): 28 passed; failed: clocks, electrical, record; not applicable: rebuilt, levels, faults
+
+The level has no row in ``runs/signoff.csv``. ``--record`` and
+``--release`` cannot share a run, and no ``--record`` run of this level was
+made, since its database is due to be rebuilt from the frozen level's new
+final database.
+
+The own checks ran on the ECO database by their scripts, with the updated
+views, and not through make, which would first have rebuilt the level from
+the frozen level's newer final database. ``scripts/scan_shift.py`` passed
+all eight chains (4,424 flip-flops) and ``scripts/check_utilization.tcl``
+passed at 16.4%. ``scripts/check_clocks.tcl`` failed on review case R7 for
+``pclk`` (``u_bridge.prdata[22]`` +0.782 ns at ss_100C_1v60, +0.452 ns at
+tt_025C_1v80 and +0.305 ns at ff_n40C_1v95 against 0.3 ns) and for ``clk``
+(``u_scale.s4_llr[21]`` -0.303 ns at ss_100C_1v60), and on 39 ``clk`` pins
+over 0.5 ns of slew at ss_100C_1v60 (worst ``u_regs.u_request_gate`` 0.677
+ns). Every SRAM read port kept the capture rule S1 (least margin +0.143 ns).
+The four-state reset check was not run on the patched RTL.
