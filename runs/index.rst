@@ -183,3 +183,12 @@ over the core.
      -
      - 0 markers after detailed routing, 78 antenna nets unrepaired
      - 51%
+   * - ``11_pclk_round``
+     - 1
+     - second ECO round (far ``pclk`` splits), final and sign-off
+     - -0.003
+     - -0.003
+     - +0.050
+     -
+     - 0 markers, 0 antenna nets
+     - 51%
