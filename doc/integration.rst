@@ -125,7 +125,7 @@ Setup, hold and clock-to-output arcs count from the ``clk`` and
 ``apb_pclk`` ports, so they include the block's clock insertion delay. The
 models also give that delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. In the views of the frozen level's final database
-(``make final`` at commit ``3411fca``, the routed ECO included), with
+(``make final`` at commit ``d5d25ec``, both ECO rounds included), with
 sign-off's SPEF of each corner, it is:
 
 .. list-table::
@@ -139,11 +139,11 @@ sign-off's SPEF of each corner, it is:
    * - ``clk``
      - 4.91 to 6.94 ns
      - 2.76 to 3.90 ns
-     - 1.81 to 2.56 ns
+     - 1.81 to 2.55 ns
    * - ``apb_pclk``
-     - 1.23 to 2.14 ns
-     - 0.70 to 1.22 ns
-     - 0.47 to 0.79 ns
+     - 1.23 to 1.58 ns
+     - 0.69 to 0.90 ns
+     - 0.47 to 0.61 ns
 
 Note these points when you use the models:
 
