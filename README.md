@@ -64,8 +64,9 @@ yet.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
-each corner and the SDC of each mode. The frozen level's SPEFs are sign-off's
-extraction at each corner's RC (`build/signoff/full/parasitics`); the ECO
+each corner and the SDC of each mode. The frozen level's views come from the
+final database of `d5d25ec`, with sign-off's extraction at each corner's RC
+(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_clock/parasitics`); the ECO
 level's are the final stage's nominal extraction at every corner, as
 `parasitics.txt` beside them says.
 
