@@ -140,6 +140,34 @@ proc rebuild_slow_nets {nets span buffer_cell} {
         incr buffered $count
     }
     puts "eco: [llength $nets] slow nets, $buffered buffers added, $rerouted clock nets to route again, $diodes diodes removed"
+    if {$diodes} { renumber_diodes }
+}
+
+# Number the antenna diodes ANTENNA_1 to ANTENNA_n again, in their old order. OpenROAD's antenna
+# repair names a new diode ANTENNA_<k> from the first free k on without looking again, so after
+# diodes are removed its k runs into a name that is taken, the cell is not created and the repair
+# stops with a segmentation fault (RepairAntennas::setDiodeLoc; in runs/10_electrical_round.rst
+# the first free number was 88 and ANTENNA_99 was taken, for 135 violations).
+proc renumber_diodes {} {
+    set block [ord::get_db_block]
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} { lappend diodes [list $number $inst] }
+    }
+    set diodes [lsort -integer -index 0 $diodes]
+    set renamed {}
+    set k 0
+    foreach entry $diodes {
+        lassign $entry number inst
+        if {$number != [incr k]} {
+            if {![$inst rename eco_diode_renumber_$k]} { error "eco: cannot rename [$inst getName]" }
+            lappend renamed $k $inst
+        }
+    }
+    foreach {k inst} $renamed {
+        if {![$inst rename ANTENNA_$k]} { error "eco: cannot rename [$inst getName] to ANTENNA_$k" }
+    }
+    puts "eco: [llength $diodes] antenna diodes numbered 1 to $k, [expr {[llength $renamed] / 2}] renamed"
 }
 
 # Hang a clock buffer that sits far from its driver on the nearest driver of the same tree level,
