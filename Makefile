@@ -99,59 +99,42 @@ $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tc
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
 $(eval $(call stage,6_final,finish,9_eco_timing,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
-# The ECO on the routed database repairs what routing left, with useful skew, and repairs each
-# corner on its own RC corner's extraction.
-$(STAMPS)/9_eco.sha: $(BUILD)/8_drt.odb FORCE
-	$(call stamp,$(BUILD)/8_drt.odb flow/eco.tcl $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl flow/clock_chains.tcl \
-	    flow/eco_swap.tcl flow/eco_skew.tcl flow/stage_timing.tcl $(BUILD)/1_synth.sync,THREADS=$(THREADS))
+# ECO rounds on the routed database share one rule: eco_round(NAME, SOURCE, SETTINGS, INPUTS,
+# THREADS) writes $(BUILD)/NAME.odb from $(BUILD)/SOURCE.odb with flow/eco.tcl under SETTINGS.
+define eco_round
+$(STAMPS)/$(1).sha: $(BUILD)/$(2).odb FORCE
+	$$(call stamp,$(BUILD)/$(2).odb $(4),THREADS=$(5))
 
-$(BUILD)/9_eco.odb: $(STAMPS)/9_eco.sha
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/9_eco_no_access.txt
-	ECO_SKEW=1 ECO_CORNER_RC=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log \
+	@rm -f $(REPORTS)/$(1)_no_access.txt
+	THREADS=$(5) $(3) ECO_SOURCE=$(2) ECO_NAME=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/$(1).log \
 	    | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
+endef
 
-# A second round on the ECO's database hangs the pclk splits that sit far from their drivers on
-# nearer drivers of the same tree level (review case R7).
-$(STAMPS)/9_eco_clock.sha: $(BUILD)/9_eco.odb FORCE
-	$(call stamp,$(BUILD)/9_eco.odb $(ELECTRICAL_INPUTS),THREADS=$(THREADS))
-
-$(BUILD)/9_eco_clock.odb: $(STAMPS)/9_eco_clock.sha
-	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/9_eco_clock_no_access.txt
-	ECO_CLOCK_MOVES=1 ECO_CORNER_RC=1 ECO_SOURCE=9_eco ECO_NAME=9_eco_clock $(OPENROAD) flow/eco.tcl 2>&1 \
-	    | tee $(LOGS)/9_eco_clock.log | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
-
-# A third round, on the pclk round's database, rebuilds the nets that the antenna rounds and
-# detours left over the slew and capacitance limits (runs/10_electrical_round.rst,
-# runs/12_electrical_round.rst). Its hold repair took setup from the LLR output registers, so it
-# is a target of its own (make eco-electrical) and make final does not stream it.
+ECO_ROUND_INPUTS := flow/eco.tcl $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl flow/clock_chains.tcl \
+    flow/eco_swap.tcl flow/eco_skew.tcl flow/stage_timing.tcl $(BUILD)/1_synth.sync
 ELECTRICAL_INPUTS := flow/eco.tcl flow/eco_electrical.tcl flow/spef_drop.py $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl \
     flow/eco_swap.tcl flow/stage_timing.tcl
 
-$(STAMPS)/9_eco_electrical.sha: $(BUILD)/9_eco_clock.odb FORCE
-	$(call stamp,$(BUILD)/9_eco_clock.odb $(ELECTRICAL_INPUTS),THREADS=$(THREADS))
+# The first round repairs what routing left, with useful skew, and repairs each corner on its own
+# RC corner's extraction.
+$(eval $(call eco_round,9_eco,8_drt,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),$(THREADS)))
 
-$(BUILD)/9_eco_electrical.odb: $(STAMPS)/9_eco_electrical.sha
-	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/9_eco_electrical_no_access.txt
-	ECO_ELECTRICAL=1 ECO_CORNER_RC=1 ECO_SOURCE=9_eco_clock ECO_NAME=9_eco_electrical $(OPENROAD) flow/eco.tcl 2>&1 \
-	    | tee $(LOGS)/9_eco_electrical.log | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
+# A second round on the first round's database hangs the pclk splits that sit far from their
+# drivers on nearer drivers of the same tree level (review case R7).
+$(eval $(call eco_round,9_eco_clock,9_eco,ECO_CLOCK_MOVES=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(THREADS)))
 
-# A third round repeats the first round's steps (useful skew, repair at each corner's RC) on the
-# pclk round's database, for the setup that the moves took (runs/12_electrical_round.rst), and
-# make final streams it. Its thread count is pinned at 6, the count of the run that made it.
-ECO_TIMING_THREADS := 6
+# A third round repeats the first round's steps on the pclk round's database, for the setup that
+# the moves took (runs/12_electrical_round.rst), and make final streams it. Its thread count is
+# pinned at 6, the count of the run that made it.
+$(eval $(call eco_round,9_eco_timing,9_eco_clock,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),6))
 
-$(STAMPS)/9_eco_timing.sha: $(BUILD)/9_eco_clock.odb FORCE
-	$(call stamp,$(BUILD)/9_eco_clock.odb flow/eco.tcl $(SESSION) $(CONSTRAINTS) flow/clock_drivers.tcl flow/clock_chains.tcl \
-	    flow/eco_swap.tcl flow/eco_skew.tcl flow/stage_timing.tcl $(BUILD)/1_synth.sync,THREADS=$(ECO_TIMING_THREADS))
-
-$(BUILD)/9_eco_timing.odb: $(STAMPS)/9_eco_timing.sha
-	@mkdir -p $(LOGS) $(REPORTS)
-	@rm -f $(REPORTS)/9_eco_timing_no_access.txt
-	THREADS=$(ECO_TIMING_THREADS) ECO_SKEW=1 ECO_CORNER_RC=1 ECO_SOURCE=9_eco_clock ECO_NAME=9_eco_timing $(OPENROAD) flow/eco.tcl 2>&1 \
-	    | tee $(LOGS)/9_eco_timing.log | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
+# An electrical round on the pclk round's database rebuilds the nets that the antenna rounds and
+# detours left over the slew and capacitance limits (runs/10_electrical_round.rst,
+# runs/12_electrical_round.rst). Its hold repair took setup from the LLR output registers, so it
+# is a target of its own (make eco-electrical) and make final does not stream it.
+$(eval $(call eco_round,9_eco_electrical,9_eco_clock,ECO_ELECTRICAL=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(THREADS)))
 
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

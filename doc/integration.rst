@@ -125,7 +125,7 @@ Setup, hold and clock-to-output arcs count from the ``clk`` and
 ``apb_pclk`` ports, so they include the block's clock insertion delay. The
 models also give that delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. In the views of the frozen level's final database
-(``make final`` at commit ``d5d25ec``, both ECO rounds included), with
+(``make final`` at commit ``0a3b45a``, the three ECO rounds included), with
 sign-off's SPEF of each corner, it is:
 
 .. list-table::

@@ -461,8 +461,8 @@ them sit on three kinds of net:
 - The diodes themselves, which the antenna rounds hang at the far ends of
   the longest wires.
 
-A second round (``make eco-electrical``, stage ``9_eco_electrical``,
-setting ``ECO_ELECTRICAL``) runs on the first round's database. It reads the nets over
+An electrical round (``make eco-electrical``, stage ``9_eco_electrical``,
+setting ``ECO_ELECTRICAL``) runs on the ``pclk`` round's database below. It reads the nets over
 the limit at ss_100C_1v60 from the extracted source with the scan controls
 free, takes their diodes off, and gives each group of loads within 200 um a
 ``buf_8`` at the group's centre (an SRAM output one buffer at its pin). A
@@ -473,10 +473,17 @@ with the scan controls free and margins of 20% and 10%. A second pass takes
 what the first left. The rest of the round is the one above, without useful
 skew, with detailed routing in a new session and a checkpoint after it.
 
-The round has not yet finished. OpenROAD stops with a segmentation fault in
-the antenna repair after its detailed route (``runs/10_electrical_round.rst``),
-so ``make final`` still streams the first round, and the kit update's round
-leaves these steps out.
+The first run of the round stopped with a segmentation fault in OpenROAD's
+antenna repair after its detailed route (``runs/10_electrical_round.rst``):
+the repair names new diodes ``ANTENNA_<k>`` by counting up from the first
+free number, and the diodes that the round removes leave gaps, so a new
+diode met a name that was taken. The round now numbers the diodes again
+after removing any. Run again on the ``pclk`` round's database
+(``runs/12_electrical_round.rst``), it routed clean with 0 antenna nets and
+cut the slew misses from 644 to 170 on the flow's extraction, but its hold
+repair put delay cells on the data pins of the LLR output registers, whose
+setup then read -0.839 ns. ``make final`` therefore does not stream it, and
+the kit update's round leaves these steps out.
 
 Far pclk splits
 ~~~~~~~~~~~~~~~
@@ -485,14 +492,26 @@ Three ``pclk`` splits hung on level-3 nets about 500 um from their drivers,
 and the ``prdata`` registers behind them were clocked 0.744 ns after the
 mean at ss_100C_1v60 (review case R7 allows 0.3 ns, sign-off 0.6 ns).
 ``make eco`` therefore runs a second round (``9_eco_clock``, setting
-``ECO_CLOCK_MOVES``) on the first round's database, and ``make final``
-streams it. A split more than 300 um from its driver moves to the nearest
+``ECO_CLOCK_MOVES``) on the first round's database, and the timing round
+below follows it. A split more than 300 um from its driver moves to the nearest
 driver of the same tree level where that is less than half as far, the
 moved clock nets are estimated again, and the round's repair and routing
 follow as above. On the first round's database this took
 ``clock_split_44`` (three ``prdata`` registers at the north edge) from
 501 um to 143 um, and ``clock_split_45`` and ``clock_split_46`` from about
-490 um to 180 um. The electrical round takes the same step.
+490 um to 180 um. The electrical round takes the same step, which finds
+nothing more to move on the ``pclk`` round's database.
+
+Timing round
+~~~~~~~~~~~~
+
+The ``pclk`` moves cost the LLR output registers their last picoseconds of
+setup (-0.003 ns at sign-off). A third round (stage ``9_eco_timing``) repeats
+the first round's steps, useful skew and the repair at each corner's RC
+extraction, on the ``pclk`` round's database. It gave the leaf of the worst
+four registers a delay cell (0.3 ns of setup) and changed 45 nets, and
+``make final`` streams it. Its thread count is pinned at 6, the count of the
+run that made the database.
 
 Kit update
 ----------

@@ -192,3 +192,21 @@ over the core.
      -
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``12_electrical_round`` (a)
+     - 1
+     - electrical ECO round on the ``pclk`` round, flow extraction (after); not streamed
+     - -0.839
+     - -23.396
+     - +0.010
+     -
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``12_electrical_round`` (b)
+     - 1
+     - timing ECO round on the ``pclk`` round, final and sign-off
+     - +0.004
+     - 0
+     - +0.050
+     -
+     - 0 markers, 0 antenna nets
+     - 51%

@@ -24,19 +24,19 @@ Neither level is signed off.
 **Frozen level `bassoon_nvt`.** The block was built from synthesis to a
 routed GDS by the flow of commit `36debf0` (`runs/07_closure_pass.rst`).
 A first ECO round on the routed database repaired its setup, hold and
-antenna misses (`runs/08_routed_eco.rst`), and a second round moved the
-`pclk` splits that sat 500 um from their drivers (`runs/11_pclk_round.rst`).
-`make eco` and `make final` at commit `d5d25ec` give the final database.
-`signoff run --record` on it (`build/signoff/full_clock`) passes 27
-checks, `clocks`, DRC and LVS with the kit's decks among them, and fails
-two, each listed in `signoff/pending` with its figure and cause:
-`electrical` (661 pins over the slew limit at ss_100C_1v60, on the constant
-scan-enable trees, routing detours and antenna diodes, and two SRAM output
-pins over their capacitance) and `slack` (one endpoint of the LLR output
-registers 0.003 ns short at ss_100C_1v60, where the first round alone had
-+0.009 ns). `make own-checks` passes scan shift, the four-state reset check
-and utilization, and fails `check-clocks` only on 36 `clk` pins (antenna
-diodes on clock nets) over 0.5 ns of slew at ss_100C_1v60.
+antenna misses (`runs/08_routed_eco.rst`), a second round moved the `pclk`
+splits that sat 500 um from their drivers (`runs/11_pclk_round.rst`), and a
+third round gave back the setup that the moves took
+(`runs/12_electrical_round.rst`). `make eco` and `make final` at commit
+`0a3b45a` give the final database. `signoff run --record` on it
+(`build/signoff/full_timing`) passes 28 checks, `slack`, `clocks`, DRC and
+LVS with the kit's decks among them, and leaves one open, listed in
+`signoff/pending` with its figure and cause: `electrical` (640 pins over
+the slew limit at ss_100C_1v60, on the constant scan-enable trees, routing
+detours and antenna diodes, and three SRAM output pins over their
+capacitance). `make own-checks` passes scan shift, the four-state reset
+check and utilization, and fails `check-clocks` only on 36 `clk` pins
+(antenna diodes on clock nets) over 0.5 ns of slew at ss_100C_1v60.
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update was
 absorbed by an ECO on the frozen level's previous final database, the one
@@ -53,20 +53,22 @@ and fails `clocks` and `electrical` on the frozen level's former causes
 `runs/signoff.csv`, since no `--record` run was made on a database that is
 due to be rebuilt).
 
-**Release 1.0 is not made.** The slew misses have had four attempts (the
+**Release 1.0 is not made.** The slew misses have had five attempts (the
 first route, the repair ahead of the antenna repair in global routing, the
-routed ECO, and a round that rebuilds the slow nets, which OpenROAD stopped
-with a segmentation fault in its antenna repair after detailed routing,
-`runs/10_electrical_round.rst`) and stay listed with their best figure and
-cause. The `pclk` spread passes on the frozen level since the second round;
-the one-endpoint setup miss that came with that round has had no attempt
-yet.
+routed ECO, a round that rebuilds the slow nets, which OpenROAD stopped
+with a segmentation fault in its antenna repair, `runs/10_electrical_round.rst`,
+and the same round with that fault's cause removed, which routed clean and
+cut the slew misses from 644 to 170 on the flow's extraction but lost
+0.84 ns of setup to hold delay cells on the LLR output registers' data pins,
+`runs/12_electrical_round.rst`). They stay listed with their best signed-off
+figure and cause. The setup miss that came with the `pclk` round is mended
+by the timing round.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
 each corner and the SDC of each mode. The frozen level's views come from the
-final database of `d5d25ec`, with sign-off's extraction at each corner's RC
-(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_clock/parasitics`); the ECO
+final database of `0a3b45a`, with sign-off's extraction at each corner's RC
+(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_timing/parasitics`); the ECO
 level's are the final stage's nominal extraction at every corner, as
 `parasitics.txt` beside them says.
 
@@ -75,14 +77,14 @@ corner, so every slack, power and IR figure is an estimate.
 
 | target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | -0.003 ns on 1 of 9,434 endpoints, **miss** | +0.013 ns |
-| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.441 ns | +2.957 ns |
+| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.004 ns | +0.013 ns |
+| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.442 ns | +2.957 ns |
 | hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.039 ns |
 | clock slew at register pins | 150 ps at tt_025C_1v80 | 134 ps | 141 ps |
-| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.281 ns, `pclk` 0.280 ns; R7 `clk` +0.263 ns, `pclk` +0.272 ns | sign-off `pclk` 0.791 ns, **miss**; R7 `pclk` +0.782 ns, `clk` -0.303 ns, **miss** |
+| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.280 ns, `pclk` 0.280 ns; R7 `clk` +0.263 ns, `pclk` +0.272 ns | sign-off `pclk` 0.791 ns, **miss**; R7 `pclk` +0.782 ns, `clk` -0.303 ns, **miss** |
 | SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.139 ns at ff_n40C_1v95 | least margin +0.143 ns |
 | clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.263 / 3.015 / 2.071 ns (1.169 / 0.742 / 0.535 ns), `pclk` 1.354 / 0.809 / 0.572 ns (0.348 / 0.209 / 0.151 ns) at ss / tt / ff | `clk` mean 5.524 ns at ss_100C_1v60, skew 1.346 ns (sign-off figures) |
-| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 661 pins over 0.5 ns at ss_100C_1v60 (worst 4.1 ns), 3 pins over capacitance (S1 stats `dout0[10]` 130.5 fF), **miss** | 1,179 pins over 0.5 ns at ss_100C_1v60 (worst 4.781 ns), 3 pins over capacitance (S1 stats `dout0[10]` 150 fF), **miss** |
+| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 640 pins over 0.5 ns at ss_100C_1v60 (worst 4.1 ns), 3 pins over capacitance (S1 stats `dout0[10]` 130.5 fF), **miss** | 1,179 pins over 0.5 ns at ss_100C_1v60 (worst 4.781 ns), 3 pins over capacitance (S1 stats `dout0[10]` 150 fF), **miss** |
 | antennas | none | none | none |
 | DRC and LVS | clean | both clean (SRAMs as black boxes) | both clean (SRAMs as black boxes) |
 | power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 131.9 mW at tt_025C_1v80; 0.379% on VDD, 0.395% on VSS | 133.7 mW; 0.381% on VDD, 0.397% on VSS |
@@ -100,8 +102,8 @@ corner, so every slack, power and IR figure is an estimate.
 | no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | not run on the patched RTL |
 | margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.007 ns on the decoder inputs (the update costs 0.095 ns there) | not applicable: the update is in |
 
-Sources: the `bassoon_nvt` column is from `build/signoff/full_clock` on
-the final database of commit `d5d25ec` (`runs/11_pclk_round.rst`), with
+Sources: the `bassoon_nvt` column is from `build/signoff/full_timing` on
+the final database of commit `0a3b45a` (`runs/12_electrical_round.rst`), with
 `make own-checks` on the same database for R7, S1, insertion delay, scan
 shift and utilization, and `make kit-cost` (on the previous final database,
 `runs/08_routed_eco.rst`) for the margin. The `bassoon_nvt_eco` column is
@@ -156,8 +158,8 @@ into the repository; run-time copies of views go under `build/`.
 | `make eco-rtl`, `make eco-synth` | the ECO level's sources (the RTL with `eco/*.patch` applied to a copy) and their synthesis with the updated Liberty |
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
-| `make eco` | the two ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), then the move of the far `pclk` splits; `make final` streams the result |
-| `make eco-electrical` | a second ECO round that rebuilds the nets over the slew and capacitance limits and moves the far `pclk` splits (`flow/eco_electrical.tcl`); it does not yet finish (`runs/10_electrical_round.rst`) and is not part of `make final` |
+| `make eco` | the three ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), the move of the far `pclk` splits, and the same repair again; `make final` streams the result |
+| `make eco-electrical` | an ECO round on the `pclk` round's database that rebuilds the nets over the slew and capacitance limits (`flow/eco_electrical.tcl`); it routes clean but breaks setup on the LLR output registers (`runs/12_electrical_round.rst`) and is not part of `make final` |
 | `make eco-level` | the kit update's ECO on the frozen level's final database and its final views, in `build/bassoon_nvt_eco/` |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
