@@ -210,3 +210,12 @@ over the core.
      -
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``13_kit_update_rebuild``
+     - 1
+     - kit-update ECO on the new frozen database, final and sign-off
+     - +0.013
+     - 0
+     - +0.040
+     -
+     - 0 markers, 0 antenna nets
+     - 51%

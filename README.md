@@ -38,20 +38,22 @@ capacitance). `make own-checks` passes scan shift, the four-state reset
 check and utilization, and fails `check-clocks` only on 36 `clk` pins
 (antenna diodes on clock nets) over 0.5 ns of slew at ss_100C_1v60.
 
-**ECO level `bassoon_nvt_eco` (late kit update).** The late kit update was
-absorbed by an ECO on the frozen level's previous final database, the one
-of `runs/08_routed_eco.rst` (`make eco-level` at commit `66830e5`,
-`runs/09_kit_update_eco.rst`): 153 banned instances swapped in place, the
-update's cost on the LLR output registers repaired with the same useful
-skew, 99.59% of the frozen standard cells left in place, no banned cell
-left (`make check-moved`, `make check-banned`). It has not yet been rebuilt
-on the frozen level's new final database, which `make eco-level` would now
-do. `signoff run signoff/bassoon_nvt_eco.toml --release` on it
-(`build/signoff/release_eco`) passes 28 checks, DRC and LVS among them,
-and fails `clocks` and `electrical` on the frozen level's former causes
-(both listed in `signoff/pending`) and `record` (the level has no row in
-`runs/signoff.csv`, since no `--record` run was made on a database that is
-due to be rebuilt).
+**ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
+absorbed by an ECO on the frozen level's final database (`make eco-level`
+after `make final` at commit `0a3b45a`, `runs/13_kit_update_rebuild.rst`;
+the round is the one of `runs/09_kit_update_eco.rst`): banned instances
+swapped in place, the update's cost on the LLR output registers repaired
+with the same useful skew, 99.61% of the frozen standard cells left in
+place, no banned cell left (`make check-moved`, `make check-banned`).
+`signoff run signoff/bassoon_nvt_eco.toml --record` on it
+(`build/signoff/full_eco_record`) passes 28 checks, `slack`, `frozen`, DRC
+and LVS among them, leaves `electrical` open (1,110 pins over the slew
+limit at ss_100C_1v60, listed in `signoff/pending`), and failed `clocks`
+only on its pending row from the former database, whose `pclk` spread is
+gone (0.288 ns against 0.6); the row has been removed. The own checks'
+scripts on the same database pass scan shift and utilization and fail
+`check-clocks` on 38 `clk` pins over 0.5 ns of slew at ss_100C_1v60. No
+`--release` run was made, since `electrical` is open on both levels.
 
 **Release 1.0 is not made.** The slew misses have had five attempts (the
 first route, the repair ahead of the antenna repair in global routing, the
@@ -66,11 +68,11 @@ by the timing round.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
-each corner and the SDC of each mode. The frozen level's views come from the
-final database of `0a3b45a`, with sign-off's extraction at each corner's RC
-(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_timing/parasitics`); the ECO
-level's are the final stage's nominal extraction at every corner, as
-`parasitics.txt` beside them says.
+each corner and the SDC of each mode. Each level's views come from its
+final database above, with sign-off's extraction at each corner's RC
+(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_timing/parasitics`,
+`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_record/parasitics`),
+as `parasitics.txt` beside them says.
 
 Timing rests on the SRAMs' typical-only view derated by two at the slow
 corner, so every slack, power and IR figure is an estimate.
@@ -78,24 +80,24 @@ corner, so every slack, power and IR figure is an estimate.
 | target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
 | core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.004 ns | +0.013 ns |
-| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.442 ns | +2.957 ns |
-| hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.039 ns |
-| clock slew at register pins | 150 ps at tt_025C_1v80 | 134 ps | 141 ps |
-| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.280 ns, `pclk` 0.280 ns; R7 `clk` +0.263 ns, `pclk` +0.272 ns | sign-off `pclk` 0.791 ns, **miss**; R7 `pclk` +0.782 ns, `clk` -0.303 ns, **miss** |
-| SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.139 ns at ff_n40C_1v95 | least margin +0.143 ns |
-| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.263 / 3.015 / 2.071 ns (1.169 / 0.742 / 0.535 ns), `pclk` 1.354 / 0.809 / 0.572 ns (0.348 / 0.209 / 0.151 ns) at ss / tt / ff | `clk` mean 5.524 ns at ss_100C_1v60, skew 1.346 ns (sign-off figures) |
-| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 640 pins over 0.5 ns at ss_100C_1v60 (worst 4.1 ns), 3 pins over capacitance (S1 stats `dout0[10]` 130.5 fF), **miss** | 1,179 pins over 0.5 ns at ss_100C_1v60 (worst 4.781 ns), 3 pins over capacitance (S1 stats `dout0[10]` 150 fF), **miss** |
+| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.442 ns | +2.993 ns |
+| hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.040 ns |
+| clock slew at register pins | 150 ps at tt_025C_1v80 | 134 ps | 142 ps |
+| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.280 ns, `pclk` 0.280 ns; R7 `clk` +0.263 ns, `pclk` +0.272 ns | sign-off `clk` 0.288 ns, `pclk` 0.288 ns; R7 `clk` -0.299 ns, `pclk` +0.281 ns |
+| SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.139 ns at ff_n40C_1v95 | least margin +0.145 ns |
+| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.263 / 3.015 / 2.071 ns (1.169 / 0.742 / 0.535 ns), `pclk` 1.354 / 0.809 / 0.572 ns (0.348 / 0.209 / 0.151 ns) at ss / tt / ff | `clk` mean 5.524 ns at ss_100C_1v60, skew 1.298 ns (sign-off figures) |
+| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 640 pins over 0.5 ns at ss_100C_1v60 (worst 4.1 ns), 3 pins over capacitance (S1 stats `dout0[10]` 130.5 fF), **miss** | 1,110 pins over 0.5 ns at ss_100C_1v60 (worst 4.593 ns), 3 pins over capacitance (S1 stats `dout0[10]` 149.1 fF), **miss** |
 | antennas | none | none | none |
 | DRC and LVS | clean | both clean (SRAMs as black boxes) | both clean (SRAMs as black boxes) |
-| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 131.9 mW at tt_025C_1v80; 0.379% on VDD, 0.395% on VSS | 133.7 mW; 0.381% on VDD, 0.397% on VSS |
+| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 131.9 mW at tt_025C_1v80; 0.379% on VDD, 0.395% on VSS | 133.5 mW; 0.381% on VDD, 0.397% on VSS |
 | die area (goal) | at most 6,570,000 um2 | 6,569,989 um2 (3,236.32 x 2,030.08 um, fixed since the RTL freeze) | the same outline (frozen) |
-| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 99.59% of standard cells in place |
+| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 99.61% of standard cells in place |
 | throughput (`bench_symbol_cycles`) | at most 950 | 950 | 950 |
 | estimate to class-memory write | at most 8 cycles | 8 cycles (bench run `latency`) | 8 cycles |
 | size (logic cells, buffers and ties aside) | 74,000 ceiling, about 37,000 planned | 44,031 at `TAPS` = 1 | 44,058 (the patched RTL, updated Liberty) |
 | utilization of the routed layout | 70% of the core less macros | 16.3% (`make check-utilization`) | 16.4% (`scripts/check_utilization.tcl`) |
 | coverage | 90% of lines and branches | 99.7% and 98.1% | 99.7% and 98.1% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
 | gate-level bench on the synthesized and final netlists | every run | 24 of 24 | 24 of 24 |
 | equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
 | scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains (`scripts/scan_shift.py`) |
@@ -107,16 +109,17 @@ the final database of commit `0a3b45a` (`runs/12_electrical_round.rst`), with
 `make own-checks` on the same database for R7, S1, insertion delay, scan
 shift and utilization, and `make kit-cost` (on the previous final database,
 `runs/08_routed_eco.rst`) for the margin. The `bassoon_nvt_eco` column is
-from `build/signoff/release_eco` on the level's final database of `make
-eco-level` at commit `66830e5` (`runs/09_kit_update_eco.rst`), with the own
-checks' scripts run on that database and `make check-moved` and `make
-check-banned` from the same runs.
+from `build/signoff/full_eco_record` on the level's final database of `make
+eco-level` after commit `0a3b45a` (`runs/13_kit_update_rebuild.rst`), with
+the own checks' scripts run on that database and `make check-moved` and
+`make check-banned` from the same runs.
 
-Four mutants survive. The report's `late_seen` mutant is equivalent (an ABC
-proof of it needs 26 s of CPU, beyond the sign-off tool's 20 s limit), and
-the registers `read_captured`, `skid_count` and `s4_valid` without their
-reset change no output that the specification defines, because each clears
-within the reset's own edges or is reloaded before use. A run of the
+Three mutants survive in the draws of `full_timing` and
+`full_eco_record`, and the report's `late_seen` mutant, which survived
+earlier draws, is proved equivalent by sign-off in both. The registers
+`read_captured`, `skid_count` and `s4_valid` without their reset change no
+output that the specification defines, because each clears within the
+reset's own edges or is reloaded before use. A run of the
 sign-off's mutant draw on a clean clone found another survivor in place of
 `late_seen`: bit 2 of the constant in `position = 4'(i)` of
 `u_classify.floor_lg` inverted. The bench's `config` run now ends with a
