@@ -165,9 +165,19 @@ What is left
 
 * ``electrical`` stays open on the frozen level after five attempts. The
   electrical round reaches a routed database with the slew misses cut by
-  three quarters; what stops it is its own hold repair on the LLR output
-  registers. Its next run needs those data pins kept out of the hold repair
-  or the upsizing kept off their fan-in, and a sign-off of its database.
+  three quarters; what stops it is its own timing repair on the LLR output
+  registers. A probe on its routed database (the flow's nominal extraction
+  at every corner, ``/tmp`` script, not in the flow) took out the 12 delay
+  cells on the paths under +0.05 ns of setup and timed it again with those
+  nets estimated: setup rose from -0.839 to -0.534 ns, and hold stayed at
+  +0.010 ns in both modes (the cell on ``llr_out_data[30]`` alone had left
+  +0.088 ns without it at ff_n40C_1v95). A second pass found no delay cell
+  on the failing paths. The worst path then ran through a chain of three
+  ``rebuffer`` cells and a ``clone`` cell that the round's setup repair had
+  added after the ``llr_out_ready`` fanout tree (0.67 ns in the chain). The
+  next run takes out those delay cells and the repair's buffer chains on the
+  routed database before repairing again, and needs a sign-off of its
+  database.
 * ``check-clocks``: the 36 ``clk`` diode pins.
 * The round's renumbering renames diodes before the change count, so their
   nets are routed again; renumbering after the count would spare that.
