@@ -132,8 +132,9 @@ $(eval $(call eco_round,9_eco_timing,9_eco_clock,ECO_SKEW=1 ECO_CORNER_RC=1,$(EC
 
 # An electrical round on the pclk round's database rebuilds the nets that the antenna rounds and
 # detours left over the slew and capacitance limits (runs/10_electrical_round.rst,
-# runs/12_electrical_round.rst). Its hold repair took setup from the LLR output registers, so it
-# is a target of its own (make eco-electrical) and make final does not stream it.
+# runs/12_electrical_round.rst). Its repair left delay cells and buffer chains on the paths into
+# the LLR output registers, so it is a target of its own (make eco-electrical) and make final does
+# not stream it.
 $(eval $(call eco_round,9_eco_electrical,9_eco_clock,ECO_ELECTRICAL=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(THREADS)))
 
 # the final stage writes these beside its database

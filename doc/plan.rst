@@ -481,8 +481,8 @@ diode met a name that was taken. The round now numbers the diodes again
 after removing any. Run again on the ``pclk`` round's database
 (``runs/12_electrical_round.rst``), it routed clean with 0 antenna nets and
 cut the slew misses from 644 to 170 on the flow's extraction, but its hold
-repair put delay cells on the data pins of the LLR output registers, whose
-setup then read -0.839 ns. ``make final`` therefore does not stream it, and
+and setup repair left delay cells and buffer chains on the paths into the
+LLR output registers, whose setup then read -0.839 ns. ``make final`` therefore does not stream it, and
 the kit update's round leaves these steps out.
 
 Far pclk splits

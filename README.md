@@ -61,8 +61,8 @@ routed ECO, a round that rebuilds the slow nets, which OpenROAD stopped
 with a segmentation fault in its antenna repair, `runs/10_electrical_round.rst`,
 and the same round with that fault's cause removed, which routed clean and
 cut the slew misses from 644 to 170 on the flow's extraction but lost
-0.84 ns of setup to hold delay cells on the LLR output registers' data pins,
-`runs/12_electrical_round.rst`). They stay listed with their best signed-off
+0.84 ns of setup on the LLR output registers to its own hold and setup
+repair, delay cells and buffer chains, `runs/12_electrical_round.rst`). They stay listed with their best signed-off
 figure and cause. The setup miss that came with the `pclk` round is mended
 by the timing round.
 
