@@ -30,7 +30,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 MODES := func shift
 STAGES := 2_floorplan 3_pdn 4_gpl 5_dpl
 
-.PHONY: all synth floorplan pdn place cts route eco eco-electrical final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
+.PHONY: all synth floorplan pdn place cts route eco final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
     check-clocks check-utilization kit-cost own-checks signoff kit FORCE
 all: final
 
@@ -40,8 +40,7 @@ pdn: $(BUILD)/3_pdn.odb $(foreach mode,$(MODES),$(REPORTS)/3_pdn_$(mode).txt)
 place: $(BUILD)/5_dpl.odb $(foreach mode,$(MODES),$(REPORTS)/5_dpl_$(mode).txt)
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/8_drt.odb
-eco: $(BUILD)/9_eco_timing.odb
-eco-electrical: $(BUILD)/9_eco_electrical.odb
+eco: $(BUILD)/9_eco_slew.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/6_final.v
 kit: $(KIT_VIEWS)
 
@@ -97,13 +96,14 @@ $(eval $(call stage,5_dpl,place_detail,4_gpl,$(CONSTRAINTS)))
 $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_drivers.tcl flow/clock_chains.tcl))
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
-$(eval $(call stage,6_final,finish,9_eco_timing,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
+$(eval $(call stage,6_final,finish,9_eco_slew,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
 
 # ECO rounds on the routed database share one rule: eco_round(NAME, SOURCE, SETTINGS, INPUTS,
-# THREADS) writes $(BUILD)/NAME.odb from $(BUILD)/SOURCE.odb with flow/eco.tcl under SETTINGS.
+# THREADS) writes $(BUILD)/NAME.odb from $(BUILD)/SOURCE.odb with flow/eco.tcl under SETTINGS,
+# which the stamp holds with the thread count.
 define eco_round
 $(STAMPS)/$(1).sha: $(BUILD)/$(2).odb FORCE
-	$$(call stamp,$(BUILD)/$(2).odb $(4),THREADS=$(5))
+	$$(call stamp,$(BUILD)/$(2).odb $(4),THREADS=$(5) $(3))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOGS) $(REPORTS)
@@ -126,16 +126,17 @@ $(eval $(call eco_round,9_eco,8_drt,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUT
 $(eval $(call eco_round,9_eco_clock,9_eco,ECO_CLOCK_MOVES=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(THREADS)))
 
 # A third round repeats the first round's steps on the pclk round's database, for the setup that
-# the moves took (runs/12_electrical_round.rst), and make final streams it. Its thread count is
-# pinned at 6, the count of the run that made it.
+# the moves took (runs/12_electrical_round.rst). Its thread count is pinned at 6, the count of the
+# run that made it.
 $(eval $(call eco_round,9_eco_timing,9_eco_clock,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),6))
 
-# An electrical round on the pclk round's database rebuilds the nets that the antenna rounds and
-# detours left over the slew and capacitance limits (runs/10_electrical_round.rst,
-# runs/12_electrical_round.rst). Its repair left delay cells and buffer chains on the paths into
-# the LLR output registers, so it is a target of its own (make eco-electrical) and make final does
-# not stream it.
-$(eval $(call eco_round,9_eco_electrical,9_eco_clock,ECO_ELECTRICAL=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(THREADS)))
+# Two electrical rounds on the timing round's database rebuild the nets that the antenna rounds and
+# detours left over the slew and capacitance limits, with repair_design at the limits themselves
+# (runs/14_electrical_rounds.rst). The second feeds the group buffers of nets that still missed
+# by a chain of repeaters from their driver, and make final streams it.
+ELECTRICAL_SETTINGS := ECO_ELECTRICAL=1 ECO_CORNER_RC=1 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0
+$(eval $(call eco_round,9_eco_electrical,9_eco_timing,$(ELECTRICAL_SETTINGS),$(ELECTRICAL_INPUTS),7))
+$(eval $(call eco_round,9_eco_slew,9_eco_electrical,$(ELECTRICAL_SETTINGS) ECO_SLEW_REACH=250,$(ELECTRICAL_INPUTS),7))
 
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

@@ -8,7 +8,10 @@ set skew [expr {[setting ECO_SKEW ""] ne ""}]
 set corner_rc [expr {[setting ECO_CORNER_RC ""] ne ""}]
 set electrical [expr {[setting ECO_ELECTRICAL ""] ne ""}]
 set clock_moves [expr {[setting ECO_CLOCK_MOVES ""] ne ""}]
-if {$electrical || $clock_moves} { source flow/eco_electrical.tcl }
+set prune [expr {[setting ECO_PRUNE ""] ne ""}]
+# The electrical round's slew and capacitance margins in percent, for repair_design.
+set repair_margins [list -slew_margin [setting ECO_SLEW_MARGIN 20] -cap_margin [setting ECO_CAP_MARGIN 10]]
+if {$electrical || $clock_moves || $prune} { source flow/eco_electrical.tcl }
 if {$skew} {
     source flow/clock_chains.tcl
     source flow/eco_skew.tcl
@@ -72,6 +75,19 @@ proc load_parasitics {spefs} {
     estimate_parasitics -placement
     read_mode_constraints func
     dict for {corner spef} $spefs { read_spef -corner $corner $spef }
+}
+
+# Estimate again the nets whose pins changed since the record frozen (flow/eco_electrical.tcl),
+# over the extracted SPEF of each corner with those nets taken out, and return the new SPEFs.
+proc estimate_changed {frozen extracted} {
+    set stale [changed_nets $frozen]
+    set kept [dict create]
+    dict for {corner spef} $extracted {
+        spef_without $spef $stale $::build_dir/${::eco_name}_kept_$corner.spef
+        dict set kept $corner $::build_dir/${::eco_name}_kept_$corner.spef
+    }
+    load_parasitics $kept
+    return $kept
 }
 
 # Master, place and connections of a cell, to find what the repair changed.
@@ -281,13 +297,17 @@ if {$resume} {
     # estimate the changed clock nets again.
     if {$clock_moves && !$electrical} {
         reparent_far_clock_buffers clknet_3_*_0_apb_pclk 300
-        set stale [changed_nets $frozen]
-        dict for {corner spef} $source_spef {
-            spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
-            dict set source_spef $corner $build_dir/${eco_name}_kept_$corner.spef
-        }
-        load_parasitics $source_spef
+        set source_spef [estimate_changed $frozen $source_spef]
         step_done "clock moves"
+    }
+
+    # Take out the delay cells on paths short of setup where the extracted hold allows it, with
+    # room for the estimate of the joined nets under the hold margin, and estimate those nets again.
+    if {$prune} {
+        prune_hold_cells {} $setup_margin [expr {$hold_margin + 0.02}]
+        set source_spef [estimate_changed $frozen $source_spef]
+        measure pruned
+        step_done "delay cells on setup-short paths"
     }
 
     # Rebuild the nets that miss the slew or capacitance limit on their routed wires, and hang the
@@ -302,24 +322,14 @@ if {$resume} {
             free_scan_controls
             set nets [slow_nets 0.5]
             if {$pass == 3 || ![llength $nets]} break
-            rebuild_slow_nets $nets 200 sky130_fd_sc_hd__buf_8
-            set stale [changed_nets $frozen]
-            dict for {corner spef} $extracted {
-                spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
-                dict set source_spef $corner $build_dir/${eco_name}_kept_$corner.spef
-            }
-            load_parasitics $source_spef
+            rebuild_slow_nets $nets 200 sky130_fd_sc_hd__buf_8 [setting ECO_SLEW_REACH 0]
+            set source_spef [estimate_changed $frozen $extracted]
             free_scan_controls
-            repair_design -max_utilization $max_repair_utilization -slew_margin 20 -cap_margin 10
+            repair_design -max_utilization $max_repair_utilization {*}$repair_margins
             step_done "electrical pass $pass"
         }
         puts "eco: [llength $nets] nets over the limits after the electrical passes"
-        set stale [changed_nets $frozen]
-        dict for {corner spef} $extracted {
-            spef_without $spef $stale $build_dir/${eco_name}_kept_$corner.spef
-            dict set source_spef $corner $build_dir/${eco_name}_kept_$corner.spef
-        }
-        load_parasitics $source_spef
+        set source_spef [estimate_changed $frozen $extracted]
     }
 
     # Size the clock buffers first, so that timing repair sees their arrivals. Sign-off holds the
@@ -353,7 +363,7 @@ if {$resume} {
         read_mode_constraints $mode
         if {$electrical} {
             free_scan_controls
-            repair_design -max_utilization $max_repair_utilization -slew_margin 20 -cap_margin 10
+            repair_design -max_utilization $max_repair_utilization {*}$repair_margins
             read_mode_constraints $mode
         } else {
             repair_design -max_utilization $max_repair_utilization
@@ -363,6 +373,17 @@ if {$resume} {
     }
     measure repaired
     step_done "repair"
+
+    # In the electrical round, take out the delay cells on paths short of setup where hold allows,
+    # and mend any hold miss that two such cells in series leave.
+    if {$electrical && [prune_hold_cells $frozen $setup_margin 0.02]} {
+        foreach mode {shift func} {
+            read_mode_constraints $mode
+            if {[sta::worst_slack -min] < 0} { repair_timing -hold -hold_margin 0 -max_utilization $max_repair_utilization }
+        }
+        measure pruned
+        step_done "delay cells on setup-short paths"
+    }
 
     # Legalize the new and resized cells around the others.
     foreach name $locked {
@@ -433,6 +454,10 @@ if {$resume} {
     }
     puts "eco: $wired changed nets still wired after global routing, cleared"
     step_done "global routing"
+
+    # With the changes counted by name, number the diodes again for the antenna repair
+    # (flow/eco_electrical.tcl).
+    if {$electrical} { renumber_diodes }
 
     save_repair
     write_checkpoint ${eco_name}_grt

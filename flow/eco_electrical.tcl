@@ -71,12 +71,60 @@ proc group_center {iterms} {
     list [expr {double($x) / [llength $iterms] / $dbu}] [expr {double($y) / [llength $iterms] / $dbu}]
 }
 
+# Add a buffer named eco_slew_<k> driven by net at x y (um), move the loads (iterms) to its
+# output, and return its output net.
+proc slew_buffer {net master x y {loads {}}} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    # A database that has had this repair already holds eco_slew cells: take the next free name.
+    while {[$block findInst eco_slew_[incr ::slew_buffer_count]] ne "NULL" || [$block findNet eco_slew_${::slew_buffer_count}_out] ne "NULL"} {}
+    set cell [odb::dbInst_create $block $master eco_slew_$::slew_buffer_count]
+    set out [odb::dbNet_create $block eco_slew_${::slew_buffer_count}_out]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $cell setPlacementStatus PLACED
+    return $out
+}
+
+# Repeat net from the point from toward the point to (um) every reach um, along x first and then
+# y, and return the net that arrives within reach of to. reach 0 adds nothing.
+proc repeat_toward {net master from to reach} {
+    if {!$reach} { return $net }
+    lassign $from fx fy
+    lassign $to tx ty
+    set dx [expr {abs($tx - $fx)}]
+    set dy [expr {abs($ty - $fy)}]
+    set count [expr {int(ceil(($dx + $dy) / double($reach))) - 1}]
+    for {set i 1} {$i <= $count} {incr i} {
+        set along [expr {$i * $reach}]
+        if {$along <= $dx} {
+            set x [expr {$fx + ($tx > $fx ? $along : -$along)}]
+            set y $fy
+        } else {
+            set x $tx
+            set y [expr {$fy + ($ty > $fy ? 1 : -1) * ($along - $dx)}]
+        }
+        set net [slew_buffer $net $master $x $y]
+        incr ::slew_repeaters
+    }
+    return $net
+}
+
 # Rebuild the nets that miss the limits on routed wires. Diodes go, since the nets are routed
 # again and the antenna rounds put back what the new wires need. A signal net's loads get a buffer
 # for each group within span um, and an SRAM output one buffer at the pin, so that the macro
-# drives only a short stub. A clock net is routed again without a new buffer, which would move
+# drives only a short stub. With a reach (um), each group's buffer is fed by a chain of repeaters
+# from the driver, one every reach um, since a group buffer 500 to 750 um from its driver still
+# missed the limit on routed wires (eco_slew_114/A 0.92 ns at ss_100C_1v60,
+# runs/14_electrical_rounds.rst). A clock net is routed again without a new buffer, which would move
 # its registers' arrival.
-proc rebuild_slow_nets {nets span buffer_cell} {
+proc rebuild_slow_nets {nets span buffer_cell {reach 0}} {
+    set ::slew_repeaters 0
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffered 0
@@ -121,33 +169,23 @@ proc rebuild_slow_nets {nets span buffer_cell} {
         set master [[ord::get_db] findMaster $buffer_cell]
         set count 0
         foreach group $groups {
-            lassign [expr {[[[$driver getInst] getMaster] isBlock] ? $from : [group_center $group]}] x y
-
-            # A database that has had this repair already holds eco_slew cells: take the next free name.
-            while {[$block findInst eco_slew_[incr ::slew_buffer_count]] ne "NULL" || [$block findNet eco_slew_${::slew_buffer_count}_out] ne "NULL"} {}
-            set cell [odb::dbInst_create $block $master eco_slew_$::slew_buffer_count]
-            set out [odb::dbNet_create $block eco_slew_${::slew_buffer_count}_out]
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $out
-            }
-            [$cell findITerm A] connect $net
-            [$cell findITerm X] connect $out
-            $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-            $cell setPlacementStatus PLACED
+            set at [expr {[[[$driver getInst] getMaster] isBlock] ? $from : [group_center $group]}]
+            slew_buffer [repeat_toward $net $master $from $at $reach] $master {*}$at $group
             incr count
         }
         incr buffered $count
     }
-    puts "eco: [llength $nets] slow nets, $buffered buffers added, $rerouted clock nets to route again, $diodes diodes removed"
-    if {$diodes} { renumber_diodes }
+    puts "eco: [llength $nets] slow nets, $buffered buffers and $::slew_repeaters repeaters added, $rerouted clock nets to route again, $diodes diodes removed"
 }
 
 # Number the antenna diodes ANTENNA_1 to ANTENNA_n again, in their old order. OpenROAD's antenna
 # repair names a new diode ANTENNA_<k> from the first free k on without looking again, so after
 # diodes are removed its k runs into a name that is taken, the cell is not created and the repair
 # stops with a segmentation fault (RepairAntennas::setDiodeLoc; in runs/10_electrical_round.rst
-# the first free number was 88 and ANTENNA_99 was taken, for 135 violations).
+# the first free number was 88 and ANTENNA_99 was taken, for 135 violations). The round renumbers
+# after it has counted its changes and cleared the changed nets' wires, since the count goes by
+# name: renumbered before it, 4,763 renamed diodes counted as moved cells and their nets were
+# routed again (runs/12_electrical_round.rst).
 proc renumber_diodes {} {
     set block [ord::get_db_block]
     set diodes {}
@@ -234,4 +272,45 @@ proc spef_without {spef nets out} {
     puts $file [join $nets \n]
     close $file
     exec python3 flow/spef_drop.py $spef $out.nets $out
+}
+
+# Take out the delay cells that this round's hold repair put on paths short of setup, where the
+# hold slack through the cell, less its own delay, stays at hold_floor or more in both modes. The
+# round's upsizing speeds up paths that sat at the hold margin, and the hold repair answered some
+# of them on the data pins of the LLR output registers, which have the least setup slack; taken out
+# on the routed database of the fifth attempt, 12 such cells gave back 0.3 ns of setup and left
+# hold unchanged (runs/12_electrical_round.rst). frozen holds the cells of the source by name.
+proc prune_hold_cells {frozen setup_floor hold_floor} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $frozen [$inst getName]]} continue
+        if {![string match sky130_fd_sc_hd__dlygate* [[$inst getMaster] getName]]} continue
+        lappend candidates [$inst getName]
+    }
+    set removable [dict create]
+    foreach name $candidates { dict set removable $name 1 }
+    foreach mode {func shift} {
+        read_mode_constraints $mode
+        foreach name $candidates {
+            if {![dict exists $removable $name]} continue
+            set in [get_pins $name/A]
+            set out [get_pins $name/X]
+            set setup [get_property $out slack_max]
+            set hold [get_property $out slack_min]
+            # a cell on no timed path in func mode is on no setup-short path
+            if {$mode eq "func" && (![string is double -strict $setup] || $setup >= $setup_floor)} {
+                dict unset removable $name
+                continue
+            }
+            # a mode with no hold check through the cell does not need it
+            if {![string is double -strict $hold] || $hold > 1e20} continue
+            set delay [expr {min([get_property $out arrival_min_rise], [get_property $out arrival_min_fall]) \
+                - min([get_property $in arrival_min_rise], [get_property $in arrival_min_fall])}]
+            if {$hold - $delay < $hold_floor} { dict unset removable $name }
+        }
+    }
+    set names [dict keys $removable]
+    puts "eco: [llength $candidates] delay cells added by the round, [llength $names] on paths short of setup taken out"
+    if {[llength $names]} { remove_buffers {*}$names }
+    return [llength $names]
 }

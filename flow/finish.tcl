@@ -2,7 +2,7 @@
 
 source flow/session.tcl
 open_libraries $corners
-read_db $build_dir/[setting FINISH_SOURCE 9_eco_timing].odb
+read_db $build_dir/[setting FINISH_SOURCE 9_eco_slew].odb
 set block [ord::get_db_block]
 set_layer_parasitics
 

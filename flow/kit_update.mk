@@ -151,14 +151,20 @@ ci-early-eco: $(ECO_BUILD)/1_synth.v $(KIT_UPDATE_VIEWS) $(KIT_VIEWS)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_FILTER := grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true
 
+# The round also rebuilds the nets over the slew and capacitance limits, as the frozen level's
+# electrical rounds do (runs/14_electrical_rounds.rst).
+ECO_LEVEL_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1 ECO_ELECTRICAL=1 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 \
+    ECO_SLEW_REACH=250
+
 $(ECO_STAMPS)/9_eco.sha: $(BUILD)/6_final.odb $(KIT_UPDATE_VIEWS) FORCE
-	$(call stamp,$(BUILD)/6_final.odb flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/clock_drivers.tcl flow/clock_chains.tcl \
-	    flow/stage_timing.tcl $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS),THREADS=$(THREADS))
+	$(call stamp,$(BUILD)/6_final.odb flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/spef_drop.py \
+	    flow/clock_drivers.tcl flow/clock_chains.tcl flow/stage_timing.tcl $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS),\
+	    THREADS=$(THREADS) $(ECO_LEVEL_SETTINGS))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/9_eco.sha
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@rm -f $(ECO_BUILD)/reports/9_eco_no_access.txt
-	BUILD_DIR=$(ECO_BUILD) ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1 $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
+	BUILD_DIR=$(ECO_BUILD) $(ECO_LEVEL_SETTINGS) $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/logs/9_eco.log | { $(ECO_FILTER); }
 
 $(ECO_STAMPS)/6_final.sha: $(ECO_BUILD)/9_eco.odb FORCE
