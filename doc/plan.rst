@@ -461,29 +461,39 @@ them sit on three kinds of net:
 - The diodes themselves, which the antenna rounds hang at the far ends of
   the longest wires.
 
-An electrical round (``make eco-electrical``, stage ``9_eco_electrical``,
-setting ``ECO_ELECTRICAL``) runs on the ``pclk`` round's database below. It reads the nets over
-the limit at ss_100C_1v60 from the extracted source with the scan controls
-free, takes their diodes off, and gives each group of loads within 200 um a
-``buf_8`` at the group's centre (an SRAM output one buffer at its pin). A
-clock net only loses its diodes and is routed again, since a new buffer would
-move its registers' arrival. Every changed net is then estimated again in
-place of its extracted wires, and the resizer repairs slew and capacitance
-with the scan controls free and margins of 20% and 10%. A second pass takes
-what the first left. The rest of the round is the one above, without useful
-skew, with detailed routing in a new session and a checkpoint after it.
+Two electrical rounds (stages ``9_eco_electrical`` and ``9_eco_slew``,
+setting ``ECO_ELECTRICAL``) follow the timing round below, and ``make
+final`` streams the second. A round reads the nets over the limit at
+ss_100C_1v60 from the extracted source with the scan controls free, takes
+their diodes off, and gives each group of loads within 200 um a ``buf_8``
+at the group's centre (an SRAM output one buffer at its pin). A clock net
+only loses its diodes and is routed again, since a new buffer would move its
+registers' arrival. Every changed net is then estimated again in place of
+its extracted wires, and the resizer repairs slew and capacitance with the
+scan controls free, at the limits themselves (``ECO_SLEW_MARGIN`` and
+``ECO_CAP_MARGIN`` at 0: margins of 20% and 10% resized 1,505 cells across
+the design, tripled the routing time and left hold at -0.006 ns). The rest
+of a round is the one above, without useful skew, with detailed routing in a
+new session and a checkpoint after it. After its repair, a round takes out
+the delay cells it added on paths under the setup margin where hold allows
+(none were found). The second round feeds each group buffer from the driver
+through a chain of repeaters, one every 250 um (``ECO_SLEW_REACH``).
 
-The first run of the round stopped with a segmentation fault in OpenROAD's
-antenna repair after its detailed route (``runs/10_electrical_round.rst``):
-the repair names new diodes ``ANTENNA_<k>`` by counting up from the first
-free number, and the diodes that the round removes leave gaps, so a new
-diode met a name that was taken. The round now numbers the diodes again
-after removing any. Run again on the ``pclk`` round's database
-(``runs/12_electrical_round.rst``), it routed clean with 0 antenna nets and
-cut the slew misses from 644 to 170 on the flow's extraction, but its hold
-and setup repair left delay cells and buffer chains on the paths into the
-LLR output registers, whose setup then read -0.839 ns. ``make final`` therefore does not stream it, and
-the kit update's round leaves these steps out.
+OpenROAD's antenna repair names new diodes ``ANTENNA_<k>`` by counting up
+from the first free number, and the diodes that a round removes leave gaps,
+so a new diode met a name that was taken and the repair stopped with a
+segmentation fault (``runs/10_electrical_round.rst``). A round therefore
+numbers the diodes again, after it has counted its changes by name, so that
+renamed diodes don't count as changed. Run on the ``pclk`` round's database
+with margins of 20% and 10% (``runs/12_electrical_round.rst``), the round
+lost 0.84 ns of setup on the LLR output registers to its hold and setup
+repair; on the timing round's database at the limits
+(``runs/14_electrical_rounds.rst``) it kept setup, and the two rounds took
+sign-off's slew misses at ss_100C_1v60 from 640 to 195 and then 173, and
+the SRAM outputs' capacitance misses from 3 to 0. Most of what is left are
+nets that cross an SRAM row, where no repeater can stand.
+
+The kit update's round takes the same electrical steps, with the repeaters.
 
 Far pclk splits
 ~~~~~~~~~~~~~~~
@@ -499,8 +509,8 @@ moved clock nets are estimated again, and the round's repair and routing
 follow as above. On the first round's database this took
 ``clock_split_44`` (three ``prdata`` registers at the north edge) from
 501 um to 143 um, and ``clock_split_45`` and ``clock_split_46`` from about
-490 um to 180 um. The electrical round takes the same step, which finds
-nothing more to move on the ``pclk`` round's database.
+490 um to 180 um. The electrical rounds take the same step, which finds
+nothing more to move after the ``pclk`` round.
 
 Timing round
 ~~~~~~~~~~~~
@@ -509,9 +519,9 @@ The ``pclk`` moves cost the LLR output registers their last picoseconds of
 setup (-0.003 ns at sign-off). A third round (stage ``9_eco_timing``) repeats
 the first round's steps, useful skew and the repair at each corner's RC
 extraction, on the ``pclk`` round's database. It gave the leaf of the worst
-four registers a delay cell (0.3 ns of setup) and changed 45 nets, and
-``make final`` streams it. Its thread count is pinned at 6, the count of the
-run that made the database.
+four registers a delay cell (0.3 ns of setup) and changed 45 nets. The
+electrical rounds above follow it. Its thread count is pinned at 6, and
+theirs at 7, the counts of the runs that made the databases.
 
 Kit update
 ----------

@@ -219,3 +219,30 @@ over the core.
      -
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``14_electrical_rounds`` (a)
+     - 1
+     - electrical ECO round on the timing round, margins 0 (``m0``), sign-off trial
+     - +0.018
+     - 0
+     - +0.008
+     -
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``14_electrical_rounds`` (b)
+     - 1
+     - the same round with margins 20% / 10% (``m20``), flow extraction; not streamed
+     - +0.023
+     - 0
+     - -0.006
+     -
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``14_electrical_rounds`` (c)
+     - 1
+     - second electrical round with repeaters, final and sign-off
+     - +0.009
+     - 0
+     - +0.050
+     -
+     - 0 markers, 0 antenna nets
+     - 51%

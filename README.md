@@ -25,18 +25,20 @@ Neither level is signed off.
 routed GDS by the flow of commit `36debf0` (`runs/07_closure_pass.rst`).
 A first ECO round on the routed database repaired its setup, hold and
 antenna misses (`runs/08_routed_eco.rst`), a second round moved the `pclk`
-splits that sat 500 um from their drivers (`runs/11_pclk_round.rst`), and a
+splits that sat 500 um from their drivers (`runs/11_pclk_round.rst`), a
 third round gave back the setup that the moves took
-(`runs/12_electrical_round.rst`). `make eco` and `make final` at commit
-`0a3b45a` give the final database. `signoff run --record` on it
-(`build/signoff/full_timing`) passes 28 checks, `slack`, `clocks`, DRC and
-LVS with the kit's decks among them, and leaves one open, listed in
-`signoff/pending` with its figure and cause: `electrical` (640 pins over
-the slew limit at ss_100C_1v60, on the constant scan-enable trees, routing
-detours and antenna diodes, and three SRAM output pins over their
-capacitance). `make own-checks` passes scan shift, the four-state reset
-check and utilization, and fails `check-clocks` only on 36 `clk` pins
-(antenna diodes on clock nets) over 0.5 ns of slew at ss_100C_1v60.
+(`runs/12_electrical_round.rst`), and two electrical rounds rebuilt the
+nets over the slew and capacitance limits (`runs/14_electrical_rounds.rst`).
+`make eco` and `make final` at commit `01bb2ac` give the final database.
+`signoff run --record` on it (`build/signoff/full_slew`) passes 28 checks,
+`slack`, `clocks`, DRC and LVS with the kit's decks among them, and leaves
+one open, listed in `signoff/pending` with its figure and cause:
+`electrical` (173 pins over the slew limit at ss_100C_1v60, 640 before the
+electrical rounds, most of them on nets that cross an SRAM row; 6 at
+tt_025C_1v80, none at ff_n40C_1v95; no capacitance miss). `make own-checks`
+passes scan shift, the four-state reset check and utilization, and fails
+`check-clocks` only on 10 `clk` pins over 0.5 ns of slew at ss_100C_1v60
+(worst `clock_split_42/A` at 0.561 ns).
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
 absorbed by an ECO on the frozen level's final database (`make eco-level`
@@ -161,8 +163,7 @@ into the repository; run-time copies of views go under `build/`.
 | `make eco-rtl`, `make eco-synth` | the ECO level's sources (the RTL with `eco/*.patch` applied to a copy) and their synthesis with the updated Liberty |
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
-| `make eco` | the three ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), the move of the far `pclk` splits, and the same repair again; `make final` streams the result |
-| `make eco-electrical` | an ECO round on the `pclk` round's database that rebuilds the nets over the slew and capacitance limits (`flow/eco_electrical.tcl`); it routes clean but breaks setup on the LLR output registers (`runs/12_electrical_round.rst`) and is not part of `make final` |
+| `make eco` | the five ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), the move of the far `pclk` splits, the same repair again, and two rounds that rebuild the nets over the slew and capacitance limits (`flow/eco_electrical.tcl`); `make final` streams the result |
 | `make eco-level` | the kit update's ECO on the frozen level's final database and its final views, in `build/bassoon_nvt_eco/` |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
