@@ -125,8 +125,8 @@ Setup, hold and clock-to-output arcs count from the ``clk`` and
 ``apb_pclk`` ports, so they include the block's clock insertion delay. The
 models also give that delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. In the views of the frozen level's final database
-(``make final`` at commit ``0a3b45a``, the three ECO rounds included), with
-sign-off's SPEF of each corner, it is:
+(``make final`` at commit ``01bb2ac``, the five ECO rounds included), with
+sign-off's SPEF of each corner (``build/signoff/full_slew``), it is:
 
 .. list-table::
    :header-rows: 1
@@ -137,12 +137,12 @@ sign-off's SPEF of each corner, it is:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 4.91 to 6.94 ns
-     - 2.76 to 3.90 ns
-     - 1.81 to 2.55 ns
+     - 4.93 to 6.89 ns
+     - 2.77 to 3.89 ns
+     - 1.82 to 2.56 ns
    * - ``apb_pclk``
-     - 1.23 to 1.58 ns
-     - 0.69 to 0.90 ns
+     - 1.23 to 1.59 ns
+     - 0.70 to 0.91 ns
      - 0.47 to 0.61 ns
 
 Note these points when you use the models:
