@@ -192,4 +192,97 @@ margin +0.249 ns (``g_512x32[3].u_stats`` port 0 at ff_n40C_1v95).
      - 36
      - 10
 
-ECO_LEVEL
+ECO level on the new final database
+-----------------------------------
+
+The kit update's round now takes the electrical steps too, with the
+repeaters (``ECO_ELECTRICAL=1``, margins 0, ``ECO_SLEW_REACH=250`` in
+``flow/kit_update.mk``). ``make eco-level`` on the final database above,
+8 threads, 1 h 44 min to the routed database (detailed routing 52 minutes, antenna rounds 27 and
+14)::
+
+    eco: before, func: setup -0.062 ns (tns -0.346), hold 0.037 ns (tns 0.000), 2173 slew and 0 capacitance misses
+    eco: 509 slow nets, 617 buffers and 394 repeaters added, 3 clock nets to route again, 657 diodes removed
+    eco: skew on clock_delay_316_out (9 registers): clkbuf_2, setup -0.024 -> 0.114 ns, hold 0.072 -> 0.018 ns, offset 0.088 -> 0.233 ns
+    eco: repaired, func: setup 0.016 ns (tns 0.000), hold 0.050 ns (tns 0.000), 0 slew and 0 capacitance misses
+    eco: 45 delay cells added by the round, 0 on paths short of setup taken out
+    eco: 1085 cells added, 243 resized, 0 moved, 1197 rewired, 657 removed, 5227 nets changed, 98.8% of the placed cells at their frozen locations
+    eco: 0 DRC markers, 0 antenna violations
+    eco: no banned cell left
+    eco: after, func: setup -0.231 ns (tns -0.592), hold 0.013 ns (tns 0.000), 712 slew and 0 capacitance misses
+    eco: MISS func setup -0.231 ns
+
+The raised wire capacitance put 2,173 pins over the slew limit on the
+frozen database (per-corner extraction under the updated rules). The round
+cut them to 712 on its nominal extraction, but routing took back the setup
+that its repair had found: the round's report
+(``reports/9_eco_timing_func.txt``) has the worst path at -0.341 ns from
+``est_data[16]`` into ``u_update.est_data_q[16]``, through ten buffers, three
+of them a repeater chain of this round (``eco_slew_1208`` to
+``eco_slew_1210``) and four more from the frozen level's rounds. A repeater
+every 250 um is slower than the wire it replaces on an input port's budget
+path. The chain should skip nets with little setup slack, or the repair
+should take such chains out again (as ``prune_hold_cells`` does for delay
+cells); neither was done in this session.
+
+``signoff run signoff/bassoon_nvt_eco.toml --record -j 4``
+(``build/signoff/full_eco_slew``, 57 minutes) ended::
+
+    FAIL  slack        44 of 45 items passed, 771 s
+          fail setup/func/ss_100C_1v60: -0.28535 ns (at least 0), est_data[16] to u_update.est_data_q[16]$_DFF_P_/D; 20 of 9434 endpoints miss, by 1.102 ns in all
+    OPEN  electrical   13 of 19 items passed, 768 s
+          fail slew/func/ss_100C_1v60: 703 pins over; worst eco_slew_1398/A 1.267 ns (at most 0.5), eco_slew_710/A 1.263 ns (at most 0.5)
+          fail slew/func/tt_025C_1v80: 49 pins over; worst eco_slew_1398/A 0.8486 ns
+          fail slew/func/ff_n40C_1v95: 7 pins over; worst eco_slew_1398/A 0.5873 ns
+    PASS  frozen       4 of 4 items passed, 512 s
+    PASS  lvs          11 of 11 items passed, 1843 s
+    PASS  drc          3 of 3 items passed, 3420 s
+    figures: ... power_mw=134.33 period_ns=13.333 setup_slack_ns=-0.28535 hold_slack_ns=0.048883 ...
+    SIGNOFF FAIL bassoon_nvt_eco (not signed off): 28 passed; failed: slack; open: electrical; not applicable: rebuilt, levels, faults, record
+
+The ECO level's rows of ``runs/signoff.csv`` are from this run. Of the 703
+slew pins at ss_100C_1v60, 262 are inputs of the rounds' buffers and
+repeaters, 124 antenna diodes and 52 placement buffers. The capacitance
+misses are gone (3 before). Against the former ECO database
+(``runs/13_kit_update_rebuild.rst``): slew pins 1,110 to 703 at
+ss_100C_1v60, setup +0.013 to -0.285 ns, hold +0.040 to +0.049 ns, power
+133.5 to 134.3 mW. The own checks' scripts on the same database: scan
+shift and the reset check pass, utilization 17.0%; ``check-clocks`` fails
+on 10 ``clk`` pins at ss_100C_1v60 (worst ``clock_split_42/A`` at 0.623 ns),
+R7 ``clk`` +0.252 ns, ``pclk`` +0.276 ns, S1 least +0.249 ns.
+``make check-moved`` passes at 92.40% (99.61% before): it compares cells by
+name, and the 4,268 antenna diodes that the round renumbered count as
+moved. ``make check-banned`` passes.
+
+Release runs
+------------
+
+``signoff run --release`` on each level, each from a clean clone with
+``build`` linked to the same build folder:
+
+* ``bassoon_nvt`` (``build/signoff/release_frozen``, clone of ``b0f8149``,
+  the final database above): ``SIGNOFF FAIL bassoon_nvt (not signed off):
+  29 passed; failed: electrical``.
+* ``bassoon_nvt_eco`` (``build/signoff/release_eco``, clone of ``c0709fc``,
+  the ECO database above): ``SIGNOFF FAIL bassoon_nvt_eco (not signed off):
+  28 passed; failed: slack, electrical, record``. ``record`` failed because
+  the clone's ``runs/signoff.csv`` held the former ECO database's figures
+  (cell area 525,260 against 544,050 um2, setup +0.013 against -0.285 ns);
+  the ``--record`` run above renewed them after.
+
+Two earlier ``--release`` runs on the databases of commit ``01692b2``
+(``build/signoff/release_frozen_01692b2`` and
+``build/signoff/release_eco_01692b2``) ended in ``SIGNOFF FAIL`` with only
+``electrical`` failed (29 and 30 passed).
+
+What is left
+------------
+
+* Frozen level: ``electrical`` (173 pins), nets across an SRAM row; the
+  next step is to hold them to met4 over the macros or drive them from the
+  macro's edge with a stronger cell.
+* ECO level: ``slack`` (-0.285 ns) from the kit round's repeater chains on
+  input paths, and ``electrical`` (703 pins). The next round should give
+  the repeater chains only to nets with setup slack to spare and take out,
+  on the routed database, the chains on failing paths.
+* ``check-clocks``: 10 ``clk`` pins on each level.

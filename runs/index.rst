@@ -246,3 +246,12 @@ over the core.
      -
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``14_electrical_rounds`` (d)
+     - 1
+     - kit-update ECO with the electrical steps on the new frozen database, final and sign-off
+     - -0.285
+     - -1.102
+     - +0.049
+     -
+     - 0 markers, 0 antenna nets
+     - 51%

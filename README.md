@@ -42,38 +42,44 @@ passes scan shift, the four-state reset check and utilization, and fails
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
 absorbed by an ECO on the frozen level's final database (`make eco-level`
-after `make final` at commit `0a3b45a`, `runs/13_kit_update_rebuild.rst`;
-the round is the one of `runs/09_kit_update_eco.rst`): banned instances
-swapped in place, the update's cost on the LLR output registers repaired
-with the same useful skew, 99.61% of the frozen standard cells left in
-place, no banned cell left (`make check-moved`, `make check-banned`).
+after `make final` at commit `01bb2ac`, `runs/14_electrical_rounds.rst`;
+the round is the one of `runs/09_kit_update_eco.rst` with the electrical
+rounds' steps added): banned instances swapped in place, the update's cost
+on the LLR output registers repaired with the same useful skew, the nets
+over the slew limit rebuilt, 92.40% of the frozen standard cells left in
+place by name (renumbered antenna diodes count as moved), no banned cell
+left (`make check-moved`, `make check-banned`).
 `signoff run signoff/bassoon_nvt_eco.toml --record` on it
-(`build/signoff/full_eco_record`) passes 28 checks, `slack`, `frozen`, DRC
-and LVS among them, leaves `electrical` open (1,110 pins over the slew
-limit at ss_100C_1v60, listed in `signoff/pending`), and failed `clocks`
-only on its pending row from the former database, whose `pclk` spread is
-gone (0.288 ns against 0.6); the row has been removed. The own checks'
-scripts on the same database pass scan shift and utilization and fail
-`check-clocks` on 38 `clk` pins over 0.5 ns of slew at ss_100C_1v60. No
-`--release` run was made, since `electrical` is open on both levels.
+(`build/signoff/full_eco_slew`) ends in `SIGNOFF FAIL`: 28 checks pass,
+`frozen`, `clocks`, DRC and LVS among them; `slack` fails (setup -0.285 ns
+at ss_100C_1v60 on 20 endpoints, an input path through a repeater chain
+that the round added, listed in `signoff/pending` with its cause; the
+former ECO database met setup at +0.013 ns), and `electrical` stays open
+(703 pins over the slew limit at ss_100C_1v60, 1,110 before). The own
+checks' scripts on the same database pass scan shift, the reset check and
+utilization and fail `check-clocks` on 10 `clk` pins over 0.5 ns of slew at
+ss_100C_1v60.
 
-**Release 1.0 is not made.** The slew misses have had five attempts (the
-first route, the repair ahead of the antenna repair in global routing, the
-routed ECO, a round that rebuilds the slow nets, which OpenROAD stopped
-with a segmentation fault in its antenna repair, `runs/10_electrical_round.rst`,
-and the same round with that fault's cause removed, which routed clean and
-cut the slew misses from 644 to 170 on the flow's extraction but lost
-0.84 ns of setup on the LLR output registers to its own hold and setup
-repair, delay cells and buffer chains, `runs/12_electrical_round.rst`). They stay listed with their best signed-off
-figure and cause. The setup miss that came with the `pclk` round is mended
-by the timing round.
+**Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
+`make signoff`), with the records that name its figures; the commit that
+carries this README is tagged `release-1.0`. Neither level signs off, and
+`signoff/pending` lists what stays open after three or more attempts, with
+its best figure and cause. `signoff run --release` on the frozen level's
+final database (`build/signoff/release_frozen`, from a clean clone of
+commit `b0f8149`, which builds the same database) ends in `SIGNOFF FAIL`
+with 29 checks passed and `electrical` failed. On the ECO level's final
+database (`build/signoff/release_eco`, clean clone of commit `c0709fc`) it
+ends in `SIGNOFF FAIL` with 28 passed and `slack`, `electrical` and
+`record` failed (`record` because that clone's `runs/signoff.csv` still
+held the former ECO database's figures). `runs/14_electrical_rounds.rst`
+records both runs.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
 each corner and the SDC of each mode. Each level's views come from its
 final database above, with sign-off's extraction at each corner's RC
-(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_timing/parasitics`,
-`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_record/parasitics`),
+(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_slew/parasitics`,
+`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_slew/parasitics`),
 as `parasitics.txt` beside them says.
 
 Timing rests on the SRAMs' typical-only view derated by two at the slow
@@ -81,44 +87,46 @@ corner, so every slack, power and IR figure is an estimate.
 
 | target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.004 ns | +0.013 ns |
-| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.442 ns | +2.993 ns |
-| hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.040 ns |
-| clock slew at register pins | 150 ps at tt_025C_1v80 | 134 ps | 142 ps |
-| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.280 ns, `pclk` 0.280 ns; R7 `clk` +0.263 ns, `pclk` +0.272 ns | sign-off `clk` 0.288 ns, `pclk` 0.288 ns; R7 `clk` -0.299 ns, `pclk` +0.281 ns |
-| SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.139 ns at ff_n40C_1v95 | least margin +0.145 ns |
-| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.263 / 3.015 / 2.071 ns (1.169 / 0.742 / 0.535 ns), `pclk` 1.354 / 0.809 / 0.572 ns (0.348 / 0.209 / 0.151 ns) at ss / tt / ff | `clk` mean 5.524 ns at ss_100C_1v60, skew 1.298 ns (sign-off figures) |
-| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 640 pins over 0.5 ns at ss_100C_1v60 (worst 4.1 ns), 3 pins over capacitance (S1 stats `dout0[10]` 130.5 fF), **miss** | 1,110 pins over 0.5 ns at ss_100C_1v60 (worst 4.593 ns), 3 pins over capacitance (S1 stats `dout0[10]` 149.1 fF), **miss** |
+| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.009 ns | -0.285 ns (20 endpoints), **miss** |
+| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.128 ns | +2.784 ns |
+| hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.049 ns |
+| clock slew at register pins | 150 ps at tt_025C_1v80 | 135 ps | 141 ps |
+| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.283 ns, `pclk` 0.281 ns; R7 `clk` +0.268 ns, `pclk` +0.272 ns | sign-off `clk` 0.287 ns, `pclk` 0.285 ns; R7 `clk` +0.252 ns, `pclk` +0.276 ns |
+| SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.249 ns at ff_n40C_1v95 | least margin +0.249 ns |
+| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.258 / 3.012 / 2.069 ns (0.813 / 0.507 / 0.354 ns), `pclk` 1.357 / 0.811 / 0.573 ns (0.348 / 0.211 / 0.153 ns) at ss / tt / ff | `clk` 5.411 / 3.099 / 2.126 ns (0.911 / 0.584 / 0.411 ns), `pclk` 1.418 / 0.849 / 0.601 ns at ss / tt / ff |
+| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 173 pins over 0.5 ns at ss_100C_1v60 (worst 0.910 ns), 6 at tt_025C_1v80, none at ff_n40C_1v95; no pin over capacitance, **miss** | 703 pins over 0.5 ns at ss_100C_1v60 (worst 1.267 ns), 49 at tt_025C_1v80, 7 at ff_n40C_1v95; no pin over capacitance, **miss** |
 | antennas | none | none | none |
 | DRC and LVS | clean | both clean (SRAMs as black boxes) | both clean (SRAMs as black boxes) |
-| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 131.9 mW at tt_025C_1v80; 0.379% on VDD, 0.395% on VSS | 133.5 mW; 0.381% on VDD, 0.397% on VSS |
+| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 132.2 mW at tt_025C_1v80; 0.380% on VDD, 0.396% on VSS | 134.3 mW; 0.384% on VDD, 0.399% on VSS |
 | die area (goal) | at most 6,570,000 um2 | 6,569,989 um2 (3,236.32 x 2,030.08 um, fixed since the RTL freeze) | the same outline (frozen) |
-| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 99.61% of standard cells in place |
+| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 92.40% of standard cells in place by name |
 | throughput (`bench_symbol_cycles`) | at most 950 | 950 | 950 |
 | estimate to class-memory write | at most 8 cycles | 8 cycles (bench run `latency`) | 8 cycles |
 | size (logic cells, buffers and ties aside) | 74,000 ceiling, about 37,000 planned | 44,031 at `TAPS` = 1 | 44,058 (the patched RTL, updated Liberty) |
-| utilization of the routed layout | 70% of the core less macros | 16.3% (`make check-utilization`) | 16.4% (`scripts/check_utilization.tcl`) |
+| utilization of the routed layout | 70% of the core less macros | 16.5% (`make check-utilization`) | 17.0% (`scripts/check_utilization.tcl`) |
 | coverage | 90% of lines and branches | 99.7% and 98.1% | 99.7% and 98.1% |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 (2 set aside), 18 of 20 | 28 of 30, 18 of 20 |
 | gate-level bench on the synthesized and final netlists | every run | 24 of 24 | 24 of 24 |
 | equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
 | scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains (`scripts/scan_shift.py`) |
 | no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | not run on the patched RTL |
 | margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.007 ns on the decoder inputs (the update costs 0.095 ns there) | not applicable: the update is in |
 
-Sources: the `bassoon_nvt` column is from `build/signoff/full_timing` on
-the final database of commit `0a3b45a` (`runs/12_electrical_round.rst`), with
-`make own-checks` on the same database for R7, S1, insertion delay, scan
-shift and utilization, and `make kit-cost` (on the previous final database,
-`runs/08_routed_eco.rst`) for the margin. The `bassoon_nvt_eco` column is
-from `build/signoff/full_eco_record` on the level's final database of `make
-eco-level` after commit `0a3b45a` (`runs/13_kit_update_rebuild.rst`), with
-the own checks' scripts run on that database and `make check-moved` and
-`make check-banned` from the same runs.
+Sources: the `bassoon_nvt` column is from `build/signoff/full_slew` on
+the final database of commit `01bb2ac` (`runs/14_electrical_rounds.rst`),
+with `make own-checks` on the same database for R7, S1, insertion delay,
+scan shift and utilization, and `make kit-cost` (on an older final
+database, `runs/08_routed_eco.rst`) for the margin. The `bassoon_nvt_eco`
+column is from `build/signoff/full_eco_slew` on the level's final database
+of `make eco-level` after commit `01bb2ac` (`runs/14_electrical_rounds.rst`),
+with the own checks' scripts run on that database and `make check-moved`
+and `make check-banned` from the same runs.
 
-Three mutants survive in the draws of `full_timing` and
-`full_eco_record`, and the report's `late_seen` mutant, which survived
-earlier draws, is proved equivalent by sign-off in both. The registers
+Four mutants survive in the draws of `full_slew` and `full_eco_slew` (two more, on test
+inputs, are set aside by sign-off): the report's `late_seen` with
+`s7_valid` stuck at 1 as its condition, which the draws of `full_timing`
+and `full_eco_record` proved equivalent and this draw did not, and the three
+registers below; no run of the bench caught the `late_seen` mutant in this draw. The registers
 `read_captured`, `skid_count` and `s4_valid` without their reset change no
 output that the specification defines, because each clears within the
 reset's own edges or is reloaded before use. A run of the
