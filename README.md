@@ -62,9 +62,11 @@ ss_100C_1v60.
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; the commit that
-carries this README is tagged `release-1.0`. Neither level signs off, and
-`signoff/pending` lists what stays open after three or more attempts, with
-its best figure and cause. `signoff run --release` on the frozen level's
+carries this README is tagged `release-1.0`. Neither level signs off.
+`signoff/pending` lists what stays open, each with its best figure and
+cause: `electrical` on both levels after six attempts, `check-clocks`, and
+the ECO level's setup miss, which came with this database's kit round and
+has had one attempt. `signoff run --release` on the frozen level's
 final database (`build/signoff/release_frozen`, from a clean clone of
 commit `b0f8149`, which builds the same database) ends in `SIGNOFF FAIL`
 with 29 checks passed and `electrical` failed. On the ECO level's final
