@@ -490,8 +490,9 @@ lost 0.84 ns of setup on the LLR output registers to its hold and setup
 repair; on the timing round's database at the limits
 (``runs/14_electrical_rounds.rst``) it kept setup, and the two rounds took
 sign-off's slew misses at ss_100C_1v60 from 640 to 195 and then 173, and
-the SRAM outputs' capacitance misses from 3 to 0. Most of what is left are
-nets that cross an SRAM row, where no repeater can stand.
+the SRAM outputs' capacitance misses from 3 to 0. Of what is left, 89 pins
+are inputs of the rounds' own buffers, the worst on nets that cross an SRAM
+row, where no repeater can stand.
 
 The kit update's round takes the same electrical steps, with the repeaters.
 

@@ -34,7 +34,8 @@ nets over the slew and capacitance limits (`runs/14_electrical_rounds.rst`).
 `slack`, `clocks`, DRC and LVS with the kit's decks among them, and leaves
 one open, listed in `signoff/pending` with its figure and cause:
 `electrical` (173 pins over the slew limit at ss_100C_1v60, 640 before the
-electrical rounds, most of them on nets that cross an SRAM row; 6 at
+electrical rounds, 89 of them inputs of the rounds' own buffers, the worst
+on nets that cross an SRAM row; 6 at
 tt_025C_1v80, none at ff_n40C_1v95; no capacitance miss). `make own-checks`
 passes scan shift, the four-state reset check and utilization, and fails
 `check-clocks` only on 10 `clk` pins over 0.5 ns of slew at ss_100C_1v60
