@@ -182,8 +182,12 @@ CHECK_THREADS ?= 4
 scan-shift: $(ODB)
 	python3 scripts/scan_shift.py --odb $(ODB) --chains $(REPORTS)/scan_chains.txt
 
-reset-xcheck:
-	TAPS=$(TAPS) scripts/reset_xcheck.sh
+# The ECO level checks its patched copy of the RTL (RESET_DESIGN=$(ECO_DESIGN)) in a work folder
+# of its own.
+RESET_DESIGN ?= design.json
+RESET_WORK ?= build/checks/reset_xcheck
+reset-xcheck: $(RESET_DESIGN)
+	TAPS=$(TAPS) DESIGN_JSON=$(RESET_DESIGN) WORK=$(RESET_WORK) scripts/reset_xcheck.sh
 
 check-clocks: $(ODB) $(SPEF)
 	THREADS=$(CHECK_THREADS) ODB=$(ODB) SPEF=$(SPEF) $(OPENROAD) scripts/check_clocks.tcl
@@ -218,6 +222,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/1_synth.v eco-level 
 	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff/full_eco -j 8 $(SIGNOFF_ARGS) || failed="$$failed $(DESIGN)_eco"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(ECO_LEVEL_ENV) $(MAKE) --no-print-directory own-checks ODB=$(ECO_BUILD)/6_final.odb SPEF=$(ECO_BUILD)/6_final.spef \
+	    RESET_DESIGN=$(ECO_DESIGN) RESET_WORK=build/checks/reset_xcheck_eco \
 	    || failed="$$failed own-checks(eco)"; \
 	$(MAKE) --no-print-directory check-banned || failed="$$failed check-banned"; \
 	$(MAKE) --no-print-directory check-moved || failed="$$failed check-moved"; \

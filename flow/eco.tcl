@@ -188,11 +188,12 @@ proc save_repair {} {
 }
 
 # The ECO reads the frozen database, or in a kit update the final database of the frozen level,
-# and writes to its own build folder.
+# and writes to its own build folder. A later round of the kit update reads a database of that
+# folder.
 set eco_source [setting ECO_SOURCE [expr {$kit_update eq "" ? "8_drt" : "build/$design_name/6_final"}]]
 if {[file tail $eco_source] eq $eco_source} { set eco_source $build_dir/$eco_source }
-if {$kit_update ne "" && [file normalize [file dirname $eco_source]] eq [file normalize $build_dir]} {
-    error "eco: a kit update writes to a build folder of its own, not to [file dirname $eco_source]"
+if {$kit_update ne "" && [file normalize $build_dir] eq [file normalize build/$design_name]} {
+    error "eco: a kit update writes to a build folder of its own, not to $build_dir"
 }
 if {$kit_update ne ""} { set banned [read_banned_cells $kit_update/banned_cells.txt] }
 

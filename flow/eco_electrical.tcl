@@ -91,10 +91,107 @@ proc slew_buffer {net master x y {loads {}}} {
     return $out
 }
 
-# Repeat net from the point from toward the point to (um) every reach um, along x first and then
-# y, and return the net that arrives within reach of to. reach 0 adds nothing.
+# The macros as boxes in um, each grown by the macro halo, and a grid of step um over the die
+# whose cells are marked where their centre falls in a box.
+proc macro_grid {step} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {double([$box xMin]) / $dbu - $::macro_halo}] [expr {double([$box yMin]) / $dbu - $::macro_halo}] \
+            [expr {double([$box xMax]) / $dbu + $::macro_halo}] [expr {double([$box yMax]) / $dbu + $::macro_halo}]]
+    }
+    set die [$block getDieArea]
+    set nx [expr {int(ceil(double([$die xMax]) / $dbu / $step))}]
+    set ny [expr {int(ceil(double([$die yMax]) / $dbu / $step))}]
+    set blocked [lrepeat [expr {$nx * $ny}] 0]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {max(0, int($x0 / $step))}]} {$i < min($nx, int($x1 / $step) + 1)} {incr i} {
+            set x [expr {($i + 0.5) * $step}]
+            if {$x < $x0 || $x > $x1} continue
+            for {set j [expr {max(0, int($y0 / $step))}]} {$j < min($ny, int($y1 / $step) + 1)} {incr j} {
+                set y [expr {($j + 0.5) * $step}]
+                if {$y >= $y0 && $y <= $y1} { lset blocked [expr {$j * $nx + $i}] 1 }
+            }
+        }
+    }
+    set ::macro_grid [dict create step $step nx $nx ny $ny boxes $boxes blocked $blocked]
+}
+
+# Whether the segment from a to b (um, along one axis) enters a macro box.
+proc segment_blocked {ax ay bx by} {
+    foreach box [dict get $::macro_grid boxes] {
+        lassign $box x0 y0 x1 y1
+        if {max($ax, $bx) > $x0 && min($ax, $bx) < $x1 && max($ay, $by) > $y0 && min($ay, $by) < $y1} { return 1 }
+    }
+    return 0
+}
+
+# The free grid cell nearest to a point (um).
+proc free_cell {x y} {
+    dict with ::macro_grid {
+        set i0 [expr {min($nx - 1, max(0, int($x / $step)))}]
+        set j0 [expr {min($ny - 1, max(0, int($y / $step)))}]
+        for {set r 0} {$r < max($nx, $ny)} {incr r} {
+            for {set i [expr {$i0 - $r}]} {$i <= $i0 + $r} {incr i} {
+                for {set j [expr {$j0 - $r}]} {$j <= $j0 + $r} {incr j} {
+                    if {$i < 0 || $j < 0 || $i >= $nx || $j >= $ny} continue
+                    if {max(abs($i - $i0), abs($j - $j0)) != $r} continue
+                    if {![lindex $blocked [expr {$j * $nx + $i}]]} { return [expr {$j * $nx + $i}] }
+                }
+            }
+        }
+    }
+    error "eco: no free grid cell near $x $y"
+}
+
+# The points of a path from the point from to the point to (um) that keeps off the macros: the
+# L along x and then y where that enters no macro, else the shortest path over the free cells
+# of the macro grid.
+proc macro_path {from to} {
+    lassign $from fx fy
+    lassign $to tx ty
+    if {![segment_blocked $fx $fy $tx $fy] && ![segment_blocked $tx $fy $tx $ty]} { return [list $from [list $tx $fy] $to] }
+    dict with ::macro_grid {
+        set start [free_cell $fx $fy]
+        set goal [free_cell $tx $ty]
+        set parent [dict create $start -1]
+        set queue [list $start]
+        for {set head 0} {$head < [llength $queue]} {incr head} {
+            set cell [lindex $queue $head]
+            if {$cell == $goal} break
+            set i [expr {$cell % $nx}]
+            set j [expr {$cell / $nx}]
+            foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+                set ni [expr {$i + $di}]
+                set nj [expr {$j + $dj}]
+                if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny} continue
+                set next [expr {$nj * $nx + $ni}]
+                if {[lindex $blocked $next] || [dict exists $parent $next]} continue
+                dict set parent $next $cell
+                lappend queue $next
+            }
+        }
+        if {![dict exists $parent $goal]} { error "eco: no path round the macros from $from to $to" }
+        set points [list $to]
+        for {set cell $goal} {$cell >= 0} {set cell [dict get $parent $cell]} {
+            set points [linsert $points 0 [list [expr {($cell % $nx + 0.5) * $step}] [expr {($cell / $nx + 0.5) * $step}]]]
+        }
+    }
+    return [linsert $points 0 $from]
+}
+
+# Repeat net from the point from toward the point to (um) every reach um, and return the net that
+# arrives within reach of to. reach 0 adds nothing. The repeaters follow the L along x and then y,
+# or with ECO_SLEW_DETOUR set a path that keeps off the macros: a repeater that the L put on a
+# macro was legalized beside it, so that one buffer still drove the whole detour round the macro
+# (eco_slew_279 to eco_slew_280 across g_512x32[1].u_hist, runs/14_electrical_rounds.rst).
 proc repeat_toward {net master from to reach} {
     if {!$reach} { return $net }
+    if {[setting ECO_SLEW_DETOUR ""] ne ""} { return [repeat_round_macros $net $master $from $to $reach] }
     lassign $from fx fy
     lassign $to tx ty
     set dx [expr {abs($tx - $fx)}]
@@ -115,6 +212,34 @@ proc repeat_toward {net master from to reach} {
     return $net
 }
 
+# repeat_toward along the path of macro_path
+proc repeat_round_macros {net master from to reach} {
+    if {![info exists ::macro_grid]} { macro_grid 20.0 }
+    set points [macro_path $from $to]
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    if {[llength $points] > 3} { incr ::slew_detours }
+    set count [expr {int(ceil($length / double($reach))) - 1}]
+    set along 0.0
+    set next $reach
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set span [expr {abs($bx - $ax) + abs($by - $ay)}]
+        while {$count > 0 && $next <= $along + $span} {
+            set t [expr {($next - $along) / $span}]
+            set net [slew_buffer $net $master [expr {$ax + $t * ($bx - $ax)}] [expr {$ay + $t * ($by - $ay)}]]
+            incr ::slew_repeaters
+            incr count -1
+            set next [expr {$next + $reach}]
+        }
+        set along [expr {$along + $span}]
+    }
+    return $net
+}
+
 # Rebuild the nets that miss the limits on routed wires. Diodes go, since the nets are routed
 # again and the antenna rounds put back what the new wires need. A signal net's loads get a buffer
 # for each group within span um, and an SRAM output one buffer at the pin, so that the macro
@@ -125,6 +250,7 @@ proc repeat_toward {net master from to reach} {
 # its registers' arrival.
 proc rebuild_slow_nets {nets span buffer_cell {reach 0}} {
     set ::slew_repeaters 0
+    set ::slew_detours 0
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set buffered 0
@@ -175,7 +301,8 @@ proc rebuild_slow_nets {nets span buffer_cell {reach 0}} {
         }
         incr buffered $count
     }
-    puts "eco: [llength $nets] slow nets, $buffered buffers and $::slew_repeaters repeaters added, $rerouted clock nets to route again, $diodes diodes removed"
+    puts "eco: [llength $nets] slow nets, $buffered buffers and $::slew_repeaters repeaters added ($::slew_detours chains round a macro),\
+        $rerouted clock nets to route again, $diodes diodes removed"
 }
 
 # Number the antenna diodes ANTENNA_1 to ANTENNA_n again, in their old order. OpenROAD's antenna

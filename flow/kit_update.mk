@@ -167,13 +167,39 @@ $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/9_eco.sha
 	BUILD_DIR=$(ECO_BUILD) $(ECO_LEVEL_SETTINGS) $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/logs/9_eco.log | { $(ECO_FILTER); }
 
-$(ECO_STAMPS)/6_final.sha: $(ECO_BUILD)/9_eco.odb FORCE
-	$(call stamp,$(ECO_BUILD)/9_eco.odb flow/finish.tcl flow/stage_timing.tcl flow/stream_gds.py \
+# Later rounds of the ECO level read its own databases and share one rule:
+# eco_level_round(NAME, SOURCE, SETTINGS, THREADS) writes $(ECO_BUILD)/NAME.odb from
+# $(ECO_BUILD)/SOURCE.odb with flow/eco.tcl under the updated views and SETTINGS.
+ECO_LEVEL_INPUTS := flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/spef_drop.py \
+    flow/clock_drivers.tcl flow/clock_chains.tcl flow/stage_timing.tcl $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS)
+define eco_level_round
+$(ECO_STAMPS)/$(1).sha: $(ECO_BUILD)/$(2).odb $(KIT_UPDATE_VIEWS) FORCE
+	$$(call stamp,$(ECO_BUILD)/$(2).odb $(ECO_LEVEL_INPUTS) $(BUILD)/1_synth.sync,THREADS=$(4) $(3))
+
+$(ECO_BUILD)/$(1).odb: $(ECO_STAMPS)/$(1).sha
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@rm -f $(ECO_BUILD)/reports/$(1)_no_access.txt
+	THREADS=$(4) BUILD_DIR=$(ECO_BUILD) $(3) ECO_SOURCE=$(2) ECO_NAME=$(1) $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/logs/$(1).log | { $(ECO_FILTER); }
+endef
+
+# Two timing rounds follow the kit round, each with the kit round's useful skew and repair at each
+# corner's RC extraction under the updated views, without the electrical steps
+# (runs/15_eco_timing_rounds.rst): the routed kit round missed setup by 0.285 ns on an input path
+# through its own repeaters. The final stage streams the second. Their thread count is pinned at 7,
+# the count of the runs that made them.
+ECO_TIMING_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1
+$(eval $(call eco_level_round,9_eco_timing,9_eco,$(ECO_TIMING_SETTINGS),7))
+$(eval $(call eco_level_round,9_eco_setup,9_eco_timing,$(ECO_TIMING_SETTINGS),7))
+ECO_LEVEL_FINAL := 9_eco_setup
+
+$(ECO_STAMPS)/6_final.sha: $(ECO_BUILD)/$(ECO_LEVEL_FINAL).odb FORCE
+	$(call stamp,$(ECO_BUILD)/$(ECO_LEVEL_FINAL).odb flow/finish.tcl flow/stage_timing.tcl flow/stream_gds.py \
 	    $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS),THREADS=$(THREADS))
 
 $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/6_final.sha
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	BUILD_DIR=$(ECO_BUILD) FINISH_SOURCE=9_eco $(KIT_UPDATE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 \
+	BUILD_DIR=$(ECO_BUILD) FINISH_SOURCE=$(ECO_LEVEL_FINAL) $(KIT_UPDATE_ENV) $(OPENROAD) flow/finish.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/logs/6_final.log | { $(ECO_FILTER); }
 
 $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb

@@ -5,6 +5,8 @@ set -o pipefail
 cd "$(dirname "$0")/.."
 
 testbench=${TESTBENCH:-tests/cases/reset_xcheck_tb.sv}
+# the design whose RTL files are checked: the frozen level's, or the ECO level's patched copy
+design=${DESIGN_JSON:-design.json}
 work=${WORK:-build/checks/reset_xcheck}
 taps=${TAPS:-1}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
@@ -24,12 +26,13 @@ for tool in iverilog vvp python3 timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [[ -f $testbench ]] || fail "no testbench $testbench"
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-    fail "cannot read the file list of design.json"
+[[ -f $design ]] || fail "no design file $design"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+    fail "cannot read the file list of $design"
 for file in $rtl_files "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"; do
     [[ -f $file ]] || fail "no file $file"
 done
-say "$(wc -w <<< "$rtl_files") RTL files from design.json, TAPS $taps, testbench $testbench"
+say "$(wc -w <<< "$rtl_files") RTL files from $design, TAPS $taps, testbench $testbench"
 
 # Copy the SRAM models
 # Icarus refuses the kit models because they use the memory array before declaring it, and they
