@@ -496,6 +496,26 @@ row, where no repeater can stand.
 
 The kit update's round takes the same electrical steps, with the repeaters.
 
+Both SRAM masters block met1 to met4 over their whole area in their LEF
+(``OBS``), and signals route on met1 to met4, so no net crosses a macro: a
+net from one side of a macro row to the other goes round the macro, through
+a 60 um channel between two macros or along the die edge. Each macro has its
+port 0 pins on one long side and its port 1 pins on the other, so one port of
+every macro faces the 60 um edge channel. A repeater chain along the L
+through a macro had its repeaters legalized beside the macro, where one of
+them still drove the whole detour. With ``ECO_SLEW_DETOUR`` set, a chain
+follows the shortest path over a 20 um grid of the die with the macros and
+their halos blocked instead (``macro_path`` in
+``flow/eco_electrical.tcl``), and the L where that enters no macro. Tried
+on the ECO level (``runs/15_eco_timing_rounds.rst``), 98 of 274 rebuilt
+nets took such a path, and their repeaters piled up in the edge channel
+under the ``hist`` macros and in the channels between macros: global
+routing left 437 overflows there and detailed routing still had 450
+violations after 14 iterations, when the run was stopped. The setting is
+off in every stage; a chain that keeps off the macros must also spread its
+repeaters over the channel's width and leave room for the edge channel's
+SRAM nets.
+
 Far pclk splits
 ~~~~~~~~~~~~~~~
 
@@ -779,6 +799,30 @@ inputs, +3.047 / +2.874 ns (0.173 ns) from ``llr_in_*`` and +1.733 /
 +1.666 ns (0.067 ns) to ``llr_out_*``. The margin is kept on the LLR paths
 and not on the decoder inputs, where the ECO level recovers the cost with
 useful skew on the LLR output registers (``runs/09_kit_update_eco.rst``).
+
+Rounds of the ECO level
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-level`` runs three rounds on the frozen level's final database,
+each with ``flow/eco.tcl`` under the updated views. The kit round
+(``9_eco``) swaps the banned cells, repairs with useful skew at each corner's
+RC extraction and rebuilds the nets over the slew and capacitance limits
+with repeater chains, as the frozen level's electrical rounds do. Routed,
+it missed setup by 0.285 ns on an input path from ``est_data[16]``, where a
+chain every 250 um ran through a class macro and its first two repeaters
+were legalized round it. Two timing rounds follow (``9_eco_timing`` and
+``9_eco_setup``): the kit round's useful skew and repair without the
+electrical steps, each on the database before it, 7 threads each. The first
+delayed the clock of eight leaves of registers that capture the decoder
+inputs and took sign-off's setup to -0.009 ns and its slew misses at
+ss_100C_1v60 from 703 to 215; the second took the slew misses to 171 and
+left setup at -0.012 ns on six ``llr_out_data`` registers behind
+``llr_out_ready`` (``runs/15_eco_timing_rounds.rst``). Their leaf has a
+delay cell already, the smallest further delay cell would take the
+registers past the skew step's 0.25 ns offset from the mean arrival (review
+case R7), and a larger last gate slows the driver that it shares with seven
+others, so that miss stays open. The final stage streams the second timing
+round.
 
 RTL freeze
 ----------

@@ -255,3 +255,30 @@ over the core.
      -
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``15_eco_timing_rounds`` (a)
+     - 1
+     - first timing round on the ECO level's kit round (``9_eco_timing``), sign-off trial
+     - -0.009
+     - -0.031
+     - +0.049
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``15_eco_timing_rounds`` (b)
+     - 1
+     - electrical round with repeater chains round the macros on the kit round (``ECO_SLEW_DETOUR``), stopped in detailed routing; not streamed
+     - +0.011 (estimate)
+     - 0
+     - +0.051 (estimate)
+     - 437
+     - 450 violations after 14 iterations
+     - 51%
+   * - ``15_eco_timing_rounds`` (c)
+     - 1
+     - second timing round (``9_eco_setup``), ECO level final and sign-off
+     - -0.012
+     - -0.052
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%

@@ -42,47 +42,49 @@ passes scan shift, the four-state reset check and utilization, and fails
 (worst `clock_split_42/A` at 0.561 ns).
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
-absorbed by an ECO on the frozen level's final database (`make eco-level`
-after `make final` at commit `01bb2ac`, `runs/14_electrical_rounds.rst`;
-the round is the one of `runs/09_kit_update_eco.rst` with the electrical
-rounds' steps added): banned instances swapped in place, the update's cost
-on the LLR output registers repaired with the same useful skew, the nets
-over the slew limit rebuilt, 92.40% of the frozen standard cells left in
-place by name (renumbered antenna diodes count as moved), no banned cell
-left (`make check-moved`, `make check-banned`).
+absorbed by ECO rounds on the frozen level's final database (`make
+eco-level` at commit `8a35471` and later, `runs/15_eco_timing_rounds.rst`).
+The kit round (`runs/14_electrical_rounds.rst`; the round of
+`runs/09_kit_update_eco.rst` with the electrical rounds' steps added) swaps
+the banned instances in place, repairs the update's cost with useful skew
+and rebuilds the nets over the slew limit; two timing rounds follow with
+the same useful skew and repair. 92.27% of the frozen standard cells stay in
+place by name (renumbered antenna diodes count as moved), and no banned
+cell is left (`make check-moved`, `make check-banned`).
 `signoff run signoff/bassoon_nvt_eco.toml --record` on it
-(`build/signoff/full_eco_slew`) ends in `SIGNOFF FAIL`: 28 checks pass,
-`frozen`, `clocks`, DRC and LVS among them; `slack` fails (setup -0.285 ns
-at ss_100C_1v60 on 20 endpoints, an input path through a repeater chain
-that the round added, listed in `signoff/pending` with its cause; the
-former ECO database met setup at +0.013 ns), and `electrical` stays open
-(703 pins over the slew limit at ss_100C_1v60, 1,110 before). The own
-checks' scripts on the same database pass scan shift, the reset check and
-utilization and fail `check-clocks` on 10 `clk` pins over 0.5 ns of slew at
-ss_100C_1v60.
+(`build/signoff/full_eco_setup`) ends in `SIGNOFF OPEN`: 28 checks pass,
+`frozen`, `clocks`, DRC and LVS among them, and two stay open, each listed
+in `signoff/pending` with its figure and cause: `slack` (setup -0.012 ns at
+ss_100C_1v60 on six `llr_out_data` registers behind `llr_out_ready`; the
+kit round alone left -0.285 ns on 20 endpoints) and `electrical` (171 pins
+over the slew limit at ss_100C_1v60, 703 after the kit round alone). The
+own checks on the same database (`make own-checks` with the updated views,
+the reset check on the ECO level's patched RTL) pass scan shift, the reset
+check and utilization and fail `check-clocks` on 11 `clk` pins over 0.5 ns
+of slew at ss_100C_1v60.
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
-`make signoff`), with the records that name its figures; the commit that
-carries this README is tagged `release-1.0`. Neither level signs off.
-`signoff/pending` lists what stays open, each with its best figure and
-cause: `electrical` on both levels after six attempts, `check-clocks`, and
-the ECO level's setup miss, which came with this database's kit round and
-has had one attempt. `signoff run --release` on the frozen level's
-final database (`build/signoff/release_frozen`, from a clean clone of
-commit `b0f8149`, which builds the same database) ends in `SIGNOFF FAIL`
-with 29 checks passed and `electrical` failed. On the ECO level's final
-database (`build/signoff/release_eco`, clean clone of commit `c0709fc`) it
-ends in `SIGNOFF FAIL` with 28 passed and `slack`, `electrical` and
-`record` failed (`record` because that clone's `runs/signoff.csv` still
-held the former ECO database's figures). `runs/14_electrical_rounds.rst`
-records both runs.
+`make signoff`), with the records that name its figures; commit `50be425`
+carries its README and is tagged `release-1.0`. Neither level signed off
+there. `signoff run --release` on the frozen level's final database
+(`build/signoff/release_frozen`, from a clean clone of commit `b0f8149`)
+ended in `SIGNOFF FAIL` with 29 checks passed and `electrical` failed; on
+that release's ECO database (`build/signoff/release_eco`, clean clone of
+commit `c0709fc`) in `SIGNOFF FAIL` with `slack`, `electrical` and `record`
+failed (`runs/14_electrical_rounds.rst`). Since then the ECO level has two
+timing rounds (above), which took its setup miss from -0.285 to -0.012 ns
+and its slew misses from 703 to 171; the frozen level is unchanged. No new
+release is named: `signoff/pending` lists what stays open, each with its
+best figure, cause and attempts: `electrical` on both levels (six attempts
+on the frozen level), `check-clocks`, and the ECO level's setup miss (two
+attempts).
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
 each corner and the SDC of each mode. Each level's views come from its
 final database above, with sign-off's extraction at each corner's RC
 (`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_slew/parasitics`,
-`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_slew/parasitics`),
+`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_setup/parasitics`),
 as `parasitics.txt` beside them says.
 
 Timing rests on the SRAMs' typical-only view derated by two at the slow
@@ -90,29 +92,29 @@ corner, so every slack, power and IR figure is an estimate.
 
 | target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.009 ns | -0.285 ns (20 endpoints), **miss** |
-| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.128 ns | +2.784 ns |
-| hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.049 ns |
+| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.009 ns | -0.012 ns (6 endpoints), **miss** |
+| scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.128 ns | +2.690 ns |
+| hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.051 ns |
 | clock slew at register pins | 150 ps at tt_025C_1v80 | 135 ps | 141 ps |
-| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.283 ns, `pclk` 0.281 ns; R7 `clk` +0.268 ns, `pclk` +0.272 ns | sign-off `clk` 0.287 ns, `pclk` 0.285 ns; R7 `clk` +0.252 ns, `pclk` +0.276 ns |
+| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.283 ns, `pclk` 0.281 ns; R7 `clk` +0.268 ns, `pclk` +0.272 ns | sign-off `clk` 0.273 ns, `pclk` 0.286 ns; R7 `clk` +0.249 ns, `pclk` +0.277 ns |
 | SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.249 ns at ff_n40C_1v95 | least margin +0.249 ns |
-| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.258 / 3.012 / 2.069 ns (0.813 / 0.507 / 0.354 ns), `pclk` 1.357 / 0.811 / 0.573 ns (0.348 / 0.211 / 0.153 ns) at ss / tt / ff | `clk` 5.411 / 3.099 / 2.126 ns (0.911 / 0.584 / 0.411 ns), `pclk` 1.418 / 0.849 / 0.601 ns at ss / tt / ff |
-| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 173 pins over 0.5 ns at ss_100C_1v60 (worst 0.910 ns), 6 at tt_025C_1v80, none at ff_n40C_1v95; no pin over capacitance, **miss** | 703 pins over 0.5 ns at ss_100C_1v60 (worst 1.267 ns), 49 at tt_025C_1v80, 7 at ff_n40C_1v95; no pin over capacitance, **miss** |
+| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.258 / 3.012 / 2.069 ns (0.813 / 0.507 / 0.354 ns), `pclk` 1.357 / 0.811 / 0.573 ns (0.348 / 0.211 / 0.153 ns) at ss / tt / ff | `clk` 5.400 / 3.092 / 2.121 ns (0.914 / 0.592 / 0.417 ns), `pclk` 1.417 / 0.848 / 0.600 ns (0.355 / 0.213 / 0.155 ns) at ss / tt / ff |
+| slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | 173 pins over 0.5 ns at ss_100C_1v60 (worst 0.910 ns), 6 at tt_025C_1v80, none at ff_n40C_1v95; no pin over capacitance, **miss** | 171 pins over 0.5 ns at ss_100C_1v60 (worst 1.111 ns), 24 at tt_025C_1v80, 3 at ff_n40C_1v95; no pin over capacitance, **miss** |
 | antennas | none | none | none |
 | DRC and LVS | clean | both clean (SRAMs as black boxes) | both clean (SRAMs as black boxes) |
-| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 132.2 mW at tt_025C_1v80; 0.380% on VDD, 0.396% on VSS | 134.3 mW; 0.384% on VDD, 0.399% on VSS |
+| power on the workload, static IR drop | 3% per rail, 5 mW per SRAM | 132.2 mW at tt_025C_1v80; 0.380% on VDD, 0.396% on VSS | 134.4 mW; 0.384% on VDD, 0.399% on VSS |
 | die area (goal) | at most 6,570,000 um2 | 6,569,989 um2 (3,236.32 x 2,030.08 um, fixed since the RTL freeze) | the same outline (frozen) |
-| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 92.40% of standard cells in place by name |
+| no banned cell; cells at their frozen locations | none; at least 90% | not applicable | none of 25 banned cells; 92.27% of standard cells in place by name |
 | throughput (`bench_symbol_cycles`) | at most 950 | 950 | 950 |
 | estimate to class-memory write | at most 8 cycles | 8 cycles (bench run `latency`) | 8 cycles |
 | size (logic cells, buffers and ties aside) | 74,000 ceiling, about 37,000 planned | 44,031 at `TAPS` = 1 | 44,058 (the patched RTL, updated Liberty) |
-| utilization of the routed layout | 70% of the core less macros | 16.5% (`make check-utilization`) | 17.0% (`scripts/check_utilization.tcl`) |
+| utilization of the routed layout | 70% of the core less macros | 16.5% (`make check-utilization`) | 17.0% (`make check-utilization` on the level's database) |
 | coverage | 90% of lines and branches | 99.7% and 98.1% | 99.7% and 98.1% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 (2 set aside), 18 of 20 | 28 of 30, 18 of 20 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 (2 set aside), 18 of 20 | 28 of 30 (1 set aside), 18 of 20 |
 | gate-level bench on the synthesized and final netlists | every run | 24 of 24 | 24 of 24 |
 | equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
-| scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains (`scripts/scan_shift.py`) |
-| no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | not run on the patched RTL |
+| scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains, 4,424 flip-flops (`make scan-shift` on the level's database) |
+| no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | none (the patched RTL, `make reset-xcheck RESET_DESIGN=build/bassoon_nvt_eco/design.json`) |
 | margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.007 ns on the decoder inputs (the update costs 0.095 ns there) | not applicable: the update is in |
 
 Sources: the `bassoon_nvt` column is from `build/signoff/full_slew` on
@@ -120,12 +122,12 @@ the final database of commit `01bb2ac` (`runs/14_electrical_rounds.rst`),
 with `make own-checks` on the same database for R7, S1, insertion delay,
 scan shift and utilization, and `make kit-cost` (on an older final
 database, `runs/08_routed_eco.rst`) for the margin. The `bassoon_nvt_eco`
-column is from `build/signoff/full_eco_slew` on the level's final database
-of `make eco-level` after commit `01bb2ac` (`runs/14_electrical_rounds.rst`),
-with the own checks' scripts run on that database and `make check-moved`
+column is from `build/signoff/full_eco_setup` on the level's final database
+of `make eco-level` at commit `8a35471` (`runs/15_eco_timing_rounds.rst`),
+with the own checks run on that database and `make check-moved`
 and `make check-banned` from the same runs.
 
-Four mutants survive in the draws of `full_slew` and `full_eco_slew` (two more, on test
+Four mutants survive in the draws of `full_slew` and `full_eco_setup` (two more, on test
 inputs, are set aside by sign-off): the report's `late_seen` with
 `s7_valid` stuck at 1 as its condition, which the draws of `full_timing`
 and `full_eco_record` proved equivalent and this draw did not, and the three
@@ -169,13 +171,13 @@ into the repository; run-time copies of views go under `build/`.
 | `make check-clocks`, `make check-utilization` | clock skew, insertion delay, port-register spread, SRAM capture margin and clock-pin slew at every corner and mode; utilization of the final layout |
 | `make own-checks` | `scan-shift`, `reset-xcheck`, `check-clocks` and `check-utilization`, all run, failing if any fails |
 | `make signoff` | builds both levels to their GDS, runs `signoff run` on `signoff/bassoon_nvt.toml` and `signoff/bassoon_nvt_eco.toml`, `make own-checks` on each level's final database (the ECO level's with the updated views), and `make check-banned` and `make check-moved`; it fails if any of them fails |
-| `make reset-xcheck` | a four-state Icarus run of the RTL in which no control output may be unknown after reset |
+| `make reset-xcheck` | a four-state Icarus run of the RTL in which no control output may be unknown after reset; `RESET_DESIGN=build/bassoon_nvt_eco/design.json` takes the ECO level's patched copy |
 | `make kit-update` | writes the late kit update's views into `build/kit_update/` (Liberty without the banned cells, raised wire capacitance in the layer RC, technology LEF and extraction rules); `make kit-update-cases` runs its bad inputs |
 | `make eco-rtl`, `make eco-synth` | the ECO level's sources (the RTL with `eco/*.patch` applied to a copy) and their synthesis with the updated Liberty |
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
 | `make eco` | the five ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), the move of the far `pclk` splits, the same repair again, and two rounds that rebuild the nets over the slew and capacitance limits (`flow/eco_electrical.tcl`); `make final` streams the result |
-| `make eco-level` | the kit update's ECO on the frozen level's final database and its final views, in `build/bassoon_nvt_eco/` |
+| `make eco-level` | the kit update's ECO on the frozen level's final database (the kit round, then two timing rounds) and its final views, in `build/bassoon_nvt_eco/` |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
 `TAPS` (1 to 3, default 1) and `THREADS` (default 8, pinned so that runs
