@@ -184,6 +184,29 @@ instances). The ECO level's hand-off views were written again from this
 database with sign-off's SPEF (``make handoff-bassoon_nvt_eco
 HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_setup/parasitics``).
 
+The routed picture of the ECO level's final database, written by
+``flow/finish.tcl`` in ``make eco-level``:
+
+.. image:: ../doc/images/route_eco.png
+
+Release run
+-----------
+
+``signoff run signoff/bassoon_nvt_eco.toml --release -j 4`` from a clean
+clone of commit ``16ac88e`` with ``build`` linked to the same build folder
+(``build/signoff/release_eco_setup``, 72 minutes) ended::
+
+    FAIL  electrical   13 of 19 items passed, 1055 s
+    FAIL  slack        44 of 45 items passed, 1060 s
+    PASS  drc          3 of 3 items passed, 4152 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL bassoon_nvt_eco (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults
+
+A release run takes no pending row, so the two open checks fail there;
+``record`` now passes, since ``runs/signoff.csv`` holds this database's
+figures. The frozen level's database is unchanged, and its release run of
+``runs/14_electrical_rounds.rst`` stands.
+
 Trial: repeater chains round the macros
 ---------------------------------------
 

@@ -61,7 +61,10 @@ over the slew limit at ss_100C_1v60, 703 after the kit round alone). The
 own checks on the same database (`make own-checks` with the updated views,
 the reset check on the ECO level's patched RTL) pass scan shift, the reset
 check and utilization and fail `check-clocks` on 11 `clk` pins over 0.5 ns
-of slew at ss_100C_1v60.
+of slew at ss_100C_1v60. `signoff run --release` on the same database
+(`build/signoff/release_eco_setup`, clean clone of commit `16ac88e`) ends
+in `SIGNOFF FAIL` with 29 checks passed, `record` among them, and `slack`
+and `electrical` failed.
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
