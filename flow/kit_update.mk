@@ -170,7 +170,7 @@ $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/9_eco.sha
 # Later rounds of the ECO level read its own databases and share one rule:
 # eco_level_round(NAME, SOURCE, SETTINGS, THREADS) writes $(ECO_BUILD)/NAME.odb from
 # $(ECO_BUILD)/SOURCE.odb with flow/eco.tcl under the updated views and SETTINGS.
-ECO_LEVEL_INPUTS := flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/spef_drop.py \
+ECO_LEVEL_INPUTS := flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/eco_sizing.tcl flow/spef_drop.py \
     flow/clock_drivers.tcl flow/clock_chains.tcl flow/stage_timing.tcl $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS)
 define eco_level_round
 $(ECO_STAMPS)/$(1).sha: $(ECO_BUILD)/$(2).odb $(KIT_UPDATE_VIEWS) FORCE
@@ -191,7 +191,14 @@ endef
 ECO_TIMING_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1
 $(eval $(call eco_level_round,9_eco_timing,9_eco,$(ECO_TIMING_SETTINGS),7))
 $(eval $(call eco_level_round,9_eco_setup,9_eco_timing,$(ECO_TIMING_SETTINGS),7))
-ECO_LEVEL_FINAL := 9_eco_setup
+
+# A sizing round follows (flow/eco_sizing.tcl, runs/16_eco_sizing_round.rst): the second timing
+# round's repair read +0.002 ns on estimated wires and sign-off -0.012 ns on six registers behind
+# llr_out_ready, so this round swaps gate sizes on the worst paths with every net kept on its
+# extracted wires at each corner's RC. The final stage streams it.
+ECO_SIZING_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_CORNER_RC=1 ECO_PATH_SIZING=1
+$(eval $(call eco_level_round,9_eco_sizing,9_eco_setup,$(ECO_SIZING_SETTINGS),8))
+ECO_LEVEL_FINAL := 9_eco_sizing
 
 $(ECO_STAMPS)/6_final.sha: $(ECO_BUILD)/$(ECO_LEVEL_FINAL).odb FORCE
 	$(call stamp,$(ECO_BUILD)/$(ECO_LEVEL_FINAL).odb flow/finish.tcl flow/stage_timing.tcl flow/stream_gds.py \
