@@ -803,7 +803,7 @@ useful skew on the LLR output registers (``runs/09_kit_update_eco.rst``).
 Rounds of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-level`` runs three rounds on the frozen level's final database,
+``make eco-level`` runs four rounds on the frozen level's final database,
 each with ``flow/eco.tcl`` under the updated views. The kit round
 (``9_eco``) swaps the banned cells, repairs with useful skew at each corner's
 RC extraction and rebuilds the nets over the slew and capacitance limits
@@ -821,8 +821,15 @@ left setup at -0.012 ns on six ``llr_out_data`` registers behind
 delay cell already, the smallest further delay cell would take the
 registers past the skew step's 0.25 ns offset from the mean arrival (review
 case R7), and a larger last gate slows the driver that it shares with seven
-others, so that miss stays open. The final stage streams the second timing
-round.
+others. The repair had read +0.002 ns on that path, since it times a
+changed cell on an estimate of its nets. A sizing round (``9_eco_sizing``,
+``flow/eco_sizing.tcl``, 8 threads) therefore swaps gate sizes on the worst
+paths with every net kept on its extracted wires at each corner's RC, and
+keeps a swap only if hold stays at its margin and no slew or capacitance
+miss is added. It took six large buffers and inverters of the
+``llr_out_ready`` fan-out one or more sizes down, in place, and sign-off's
+setup to +0.068 ns (``runs/16_eco_sizing_round.rst``). The final stage
+streams the sizing round.
 
 RTL freeze
 ----------

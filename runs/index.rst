@@ -282,3 +282,12 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``16_eco_sizing_round``
+     - 1
+     - sizing round (``9_eco_sizing``) on the second timing round, ECO level final and sign-off
+     - +0.068
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%

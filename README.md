@@ -43,28 +43,31 @@ passes scan shift, the four-state reset check and utilization, and fails
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
 absorbed by ECO rounds on the frozen level's final database (`make
-eco-level` at commit `8a35471` and later, `runs/15_eco_timing_rounds.rst`).
+eco-level` at commit `6394bb3` and later, `runs/16_eco_sizing_round.rst`).
 The kit round (`runs/14_electrical_rounds.rst`; the round of
 `runs/09_kit_update_eco.rst` with the electrical rounds' steps added) swaps
 the banned instances in place, repairs the update's cost with useful skew
 and rebuilds the nets over the slew limit; two timing rounds follow with
-the same useful skew and repair. 92.27% of the frozen standard cells stay in
+the same useful skew and repair, and a sizing round swaps gate sizes on the
+worst setup paths, timed on the extracted wires (`flow/eco_sizing.tcl`).
+92.27% of the frozen standard cells stay in
 place by name (renumbered antenna diodes count as moved), and no banned
 cell is left (`make check-moved`, `make check-banned`).
 `signoff run signoff/bassoon_nvt_eco.toml --record` on it
-(`build/signoff/full_eco_setup`) ends in `SIGNOFF OPEN`: 28 checks pass,
-`frozen`, `clocks`, DRC and LVS among them, and two stay open, each listed
-in `signoff/pending` with its figure and cause: `slack` (setup -0.012 ns at
-ss_100C_1v60 on six `llr_out_data` registers behind `llr_out_ready`; the
-kit round alone left -0.285 ns on 20 endpoints) and `electrical` (171 pins
-over the slew limit at ss_100C_1v60, 703 after the kit round alone). The
+(`build/signoff/full_eco_sizing`) ends in `SIGNOFF OPEN`: 29 checks pass,
+`slack` (setup +0.068 ns at ss_100C_1v60; the kit round alone left
+-0.285 ns on 20 endpoints, the timing rounds -0.012 ns on six), `frozen`,
+`clocks`, DRC and LVS among them, and one stays open, listed in
+`signoff/pending` with its figure and cause: `electrical` (171 pins over
+the slew limit at ss_100C_1v60, 703 after the kit round alone). The
 own checks on the same database (`make own-checks` with the updated views,
 the reset check on the ECO level's patched RTL) pass scan shift, the reset
 check and utilization and fail `check-clocks` on 11 `clk` pins over 0.5 ns
-of slew at ss_100C_1v60. `signoff run --release` on the same database
-(`build/signoff/release_eco_setup`, clean clone of commit `16ac88e`) ends
-in `SIGNOFF FAIL` with 29 checks passed, `record` among them, and `slack`
-and `electrical` failed.
+of slew at ss_100C_1v60. `signoff run --release` on the timing rounds'
+database before the sizing round (`build/signoff/release_eco_setup`, clean
+clone of commit `16ac88e`) ended in `SIGNOFF FAIL` with 29 checks passed,
+`record` among them, and `slack` and `electrical` failed
+(`runs/15_eco_timing_rounds.rst`).
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
@@ -75,19 +78,18 @@ ended in `SIGNOFF FAIL` with 29 checks passed and `electrical` failed; on
 that release's ECO database (`build/signoff/release_eco`, clean clone of
 commit `c0709fc`) in `SIGNOFF FAIL` with `slack`, `electrical` and `record`
 failed (`runs/14_electrical_rounds.rst`). Since then the ECO level has two
-timing rounds (above), which took its setup miss from -0.285 to -0.012 ns
-and its slew misses from 703 to 171; the frozen level is unchanged. No new
-release is named: `signoff/pending` lists what stays open, each with its
-best figure, cause and attempts: `electrical` on both levels (six attempts
-on the frozen level), `check-clocks`, and the ECO level's setup miss (two
-attempts).
+timing rounds and a sizing round (above), which took its setup from
+-0.285 ns to +0.068 ns and its slew misses from 703 to 171; the frozen level
+is unchanged. No new release is named: `signoff/pending` lists what stays
+open, each with its best figure, cause and attempts: `electrical` on both
+levels (six attempts on the frozen level) and `check-clocks`.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
 each corner and the SDC of each mode. Each level's views come from its
 final database above, with sign-off's extraction at each corner's RC
 (`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_slew/parasitics`,
-`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_setup/parasitics`),
+`make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_sizing/parasitics`),
 as `parasitics.txt` beside them says.
 
 Timing rests on the SRAMs' typical-only view derated by two at the slow
@@ -95,7 +97,7 @@ corner, so every slack, power and IR figure is an estimate.
 
 | target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.009 ns | -0.012 ns (6 endpoints), **miss** |
+| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.009 ns | +0.068 ns |
 | scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.128 ns | +2.690 ns |
 | hold, both modes, every corner | slack >= 0 | +0.050 ns at ff_n40C_1v95 | +0.051 ns |
 | clock slew at register pins | 150 ps at tt_025C_1v80 | 135 ps | 141 ps |
@@ -125,12 +127,12 @@ the final database of commit `01bb2ac` (`runs/14_electrical_rounds.rst`),
 with `make own-checks` on the same database for R7, S1, insertion delay,
 scan shift and utilization, and `make kit-cost` (on an older final
 database, `runs/08_routed_eco.rst`) for the margin. The `bassoon_nvt_eco`
-column is from `build/signoff/full_eco_setup` on the level's final database
-of `make eco-level` at commit `8a35471` (`runs/15_eco_timing_rounds.rst`),
+column is from `build/signoff/full_eco_sizing` on the level's final database
+of `make eco-level` at commit `6394bb3` (`runs/16_eco_sizing_round.rst`),
 with the own checks run on that database and `make check-moved`
 and `make check-banned` from the same runs.
 
-Four mutants survive in the draws of `full_slew` and `full_eco_setup` (two more, on test
+Four mutants survive in the draws of `full_slew` and `full_eco_sizing` (two more, on test
 inputs, are set aside by sign-off): the report's `late_seen` with
 `s7_valid` stuck at 1 as its condition, which the draws of `full_timing`
 and `full_eco_record` proved equivalent and this draw did not, and the three
@@ -180,7 +182,7 @@ into the repository; run-time copies of views go under `build/`.
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
 | `make eco` | the five ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), the move of the far `pclk` splits, the same repair again, and two rounds that rebuild the nets over the slew and capacitance limits (`flow/eco_electrical.tcl`); `make final` streams the result |
-| `make eco-level` | the kit update's ECO on the frozen level's final database (the kit round, then two timing rounds) and its final views, in `build/bassoon_nvt_eco/` |
+| `make eco-level` | the kit update's ECO on the frozen level's final database (the kit round, two timing rounds and a sizing round, `flow/eco_sizing.tcl`) and its final views, in `build/bassoon_nvt_eco/` |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
 `TAPS` (1 to 3, default 1) and `THREADS` (default 8, pinned so that runs
