@@ -168,6 +168,25 @@ The routed picture of the ECO level's final database, written by
 
 .. image:: ../doc/images/route_eco.png
 
+Release run
+-----------
+
+``signoff run signoff/bassoon_nvt_eco.toml --release --out
+build/signoff/release_eco_sizing -j 8`` from a clean clone of commit
+``8325b9d`` with ``build`` linked to the same build folder (77 minutes)
+ended::
+
+    FAIL  electrical   13 of 19 items passed, 1092 s
+    PASS  slack        45 of 45 items passed, 1099 s
+    PASS  lvs          11 of 11 items passed, 2383 s
+    PASS  drc          3 of 3 items passed, 4279 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL bassoon_nvt_eco (not signed off): 30 passed; failed: electrical; not applicable: rebuilt, levels, faults
+
+A release run takes no pending row, so the open ``electrical`` check fails
+there; ``slack`` passes, and ``record`` passes against the rows that
+``full_eco_sizing`` wrote.
+
 Probe: driver sizes against the slew misses
 -------------------------------------------
 
@@ -187,6 +206,13 @@ What is left
 
 * ECO level: ``electrical``, 171 slew pins at ss_100C_1v60, 24 at
   tt_025C_1v80 and 3 at ff_n40C_1v95; ``check-clocks``, 11 ``clk`` pins.
+  The worst of these, ``clock_split_41/A`` and ``clock_split_42/A``, are
+  the two loads of ``clknet_2_2__leaf_u_regs.memory_clk``: the splits stand
+  in the top edge channel at (1,723, 1,981 um), above the
+  ``g_512x32[2].u_stats`` macro (y 1,543 to 1,960 um), and their
+  ``clkbuf_16`` driver below it at (1,731, 1,427 um), so one net of 0.393 pF
+  of wire goes round the macro (read on ``full_eco_sizing``'s database and
+  SPEF at ss_100C_1v60, in a probe session).
 * Frozen level: ``electrical`` (173 pins) and ``check-clocks`` (10 pins),
   unchanged.
 * Next: repeater chains spread over the channels round the macros, with a

@@ -63,11 +63,10 @@ the slew limit at ss_100C_1v60, 703 after the kit round alone). The
 own checks on the same database (`make own-checks` with the updated views,
 the reset check on the ECO level's patched RTL) pass scan shift, the reset
 check and utilization and fail `check-clocks` on 11 `clk` pins over 0.5 ns
-of slew at ss_100C_1v60. `signoff run --release` on the timing rounds'
-database before the sizing round (`build/signoff/release_eco_setup`, clean
-clone of commit `16ac88e`) ended in `SIGNOFF FAIL` with 29 checks passed,
-`record` among them, and `slack` and `electrical` failed
-(`runs/15_eco_timing_rounds.rst`).
+of slew at ss_100C_1v60. `signoff run --release` on the same database
+(`build/signoff/release_eco_sizing`, clean clone of commit `8325b9d`) ends
+in `SIGNOFF FAIL` with 30 checks passed, `slack` and `record` among them,
+and `electrical` failed (a release run takes no pending row).
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
