@@ -96,7 +96,18 @@ $(eval $(call stage,5_dpl,place_detail,4_gpl,$(CONSTRAINTS)))
 $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_drivers.tcl flow/clock_chains.tcl))
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
-$(eval $(call stage,6_final,finish,9_eco_slew,$(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py $(KIT_VIEWS)))
+
+# The final stage streams the last ECO round, the third repeater round below, under the names that
+# sign-off reads.
+FROZEN_FINAL := 9_eco_repeat3
+$(STAMPS)/6_final.sha: $(BUILD)/$(FROZEN_FINAL).odb FORCE
+	$(call stamp,$(BUILD)/$(FROZEN_FINAL).odb flow/finish.tcl $(SESSION) $(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py \
+	    $(KIT_VIEWS),THREADS=$(THREADS) FINISH_SOURCE=$(FROZEN_FINAL))
+
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	FINISH_SOURCE=$(FROZEN_FINAL) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log \
+	    | { grep --line-buffered -E '^([a-z_]+: |\[ERROR|Error)' || true; }
 
 # ECO rounds on the routed database share one rule: eco_round(NAME, SOURCE, SETTINGS, INPUTS,
 # THREADS) writes $(BUILD)/NAME.odb from $(BUILD)/SOURCE.odb with flow/eco.tcl under SETTINGS,
@@ -133,16 +144,15 @@ $(eval $(call eco_round,9_eco_timing,9_eco_clock,ECO_SKEW=1 ECO_CORNER_RC=1,$(EC
 # Two electrical rounds on the timing round's database rebuild the nets that the antenna rounds and
 # detours left over the slew and capacitance limits, with repair_design at the limits themselves
 # (runs/14_electrical_rounds.rst). The second feeds the group buffers of nets that still missed
-# by a chain of repeaters from their driver, and make final streams it.
+# by a chain of repeaters from their driver.
 ELECTRICAL_SETTINGS := ECO_ELECTRICAL=1 ECO_CORNER_RC=1 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0
 $(eval $(call eco_round,9_eco_electrical,9_eco_timing,$(ELECTRICAL_SETTINGS),$(ELECTRICAL_INPUTS),7))
 $(eval $(call eco_round,9_eco_slew,9_eco_electrical,$(ELECTRICAL_SETTINGS) ECO_SLEW_REACH=250,$(ELECTRICAL_INPUTS),7))
 
 # Repeater rounds on the second electrical round's database put repeaters at equal shares of the
 # routed resistance of the nets still over the slew limit (flow/eco_repeat.tcl,
-# runs/17_eco_repeat_rounds.rst), the first with the settings of the ECO level's second repeater
-# round. make eco-repeat builds them; the final stage does not stream them, since the ECO level
-# starts from the frozen final database and every round after it would have to be run again.
+# runs/17_eco_repeat_rounds.rst and runs/18_frozen_closure.rst), the first with the settings of
+# the ECO level's second repeater round.
 REPEAT_SETTINGS := ECO_ROUTE_REPEAT=1 ECO_CORNER_RC=1 ECO_REPEAT_LIMIT=0.5 ECO_REPEAT_CLOCKS=1 \
     ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_UPSIZE=1
 $(eval $(call eco_round,9_eco_repeat,9_eco_slew,$(REPEAT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
@@ -150,8 +160,9 @@ $(eval $(call eco_round,9_eco_repeat,9_eco_slew,$(REPEAT_SETTINGS),$(ELECTRICAL_
 REPEAT_FIT_SETTINGS := ECO_ROUTE_REPEAT=1 ECO_CORNER_RC=1 ECO_REPEAT_LIMIT=0.499 ECO_REPEAT_CLOCKS=1 \
     ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_FIT=1
 $(eval $(call eco_round,9_eco_repeat2,9_eco_repeat,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
-.PHONY: eco-repeat
-eco-repeat: $(BUILD)/9_eco_repeat2.odb
+# A third repeater round, with the second's settings, takes the pin that the second left, and make
+# final streams it (FROZEN_FINAL).
+$(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
 
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

@@ -2,7 +2,10 @@
 
 source flow/session.tcl
 open_libraries $corners
-read_db $build_dir/[setting FINISH_SOURCE 9_eco_slew].odb
+# The make rule names the round that it streams.
+set finish_source [setting FINISH_SOURCE ""]
+if {$finish_source eq ""} { error "finish: FINISH_SOURCE names no database" }
+read_db $build_dir/$finish_source.odb
 set block [ord::get_db_block]
 set_layer_parasitics
 

@@ -187,18 +187,19 @@ endef
 # Two timing rounds follow the kit round, each with the kit round's useful skew and repair at each
 # corner's RC extraction under the updated views, without the electrical steps
 # (runs/15_eco_timing_rounds.rst): the routed kit round missed setup by 0.285 ns on an input path
-# through its own repeaters. The final stage streams the second. Their thread count is pinned at 7,
-# the count of the runs that made them.
+# through its own repeaters. The rounds after the kit round run with ECO_ROUND_THREADS, pinned at
+# 10, the count of the runs that made them.
+ECO_ROUND_THREADS := 10
 ECO_TIMING_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1
-$(eval $(call eco_level_round,9_eco_timing,9_eco,$(ECO_TIMING_SETTINGS),7))
-$(eval $(call eco_level_round,9_eco_setup,9_eco_timing,$(ECO_TIMING_SETTINGS),7))
+$(eval $(call eco_level_round,9_eco_timing,9_eco,$(ECO_TIMING_SETTINGS),$(ECO_ROUND_THREADS)))
+$(eval $(call eco_level_round,9_eco_setup,9_eco_timing,$(ECO_TIMING_SETTINGS),$(ECO_ROUND_THREADS)))
 
 # A sizing round follows (flow/eco_sizing.tcl, runs/16_eco_sizing_round.rst): the second timing
 # round's repair read +0.002 ns on estimated wires and sign-off -0.012 ns on six registers behind
 # llr_out_ready, so this round swaps gate sizes on the worst paths with every net kept on its
-# extracted wires at each corner's RC. The final stage streams it.
+# extracted wires at each corner's RC.
 ECO_SIZING_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_CORNER_RC=1 ECO_PATH_SIZING=1
-$(eval $(call eco_level_round,9_eco_sizing,9_eco_setup,$(ECO_SIZING_SETTINGS),8))
+$(eval $(call eco_level_round,9_eco_sizing,9_eco_setup,$(ECO_SIZING_SETTINGS),$(ECO_ROUND_THREADS)))
 
 # Five repeater rounds follow (flow/eco_repeat.tcl, runs/17_eco_repeat_rounds.rst): the sizing
 # round left 171 pins over the slew limit at ss_100C_1v60 at sign-off, most on nets that the router
@@ -207,17 +208,23 @@ $(eval $(call eco_level_round,9_eco_sizing,9_eco_setup,$(ECO_SIZING_SETTINGS),8)
 # second takes the nets that its repeaters still left over the limit, with the largest buffers and
 # slow drivers at their largest size; the third sizes slow drivers to fit and gives logic gates with
 # no larger size a small buffer beside them; the fourth and fifth do the same at 0.499 ns, since
-# sign-off read 0.501 ns on a net that the third round's own extraction held at the limit. The
-# final stage streams the fifth.
+# sign-off read 0.501 ns on a net that the third round's own extraction held at the limit.
 ECO_REPEAT_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_CORNER_RC=1 ECO_ROUTE_REPEAT=1 ECO_REPEAT_LIMIT=0.5 ECO_REPEAT_CLOCKS=1
-$(eval $(call eco_level_round,9_eco_repeat,9_eco_sizing,$(ECO_REPEAT_SETTINGS),7,flow/eco_repeat.tcl))
+$(eval $(call eco_level_round,9_eco_repeat,9_eco_sizing,$(ECO_REPEAT_SETTINGS),$(ECO_ROUND_THREADS),flow/eco_repeat.tcl))
 ECO_REPEAT_STRONG := ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_UPSIZE=1
-$(eval $(call eco_level_round,9_eco_repeat2,9_eco_repeat,$(ECO_REPEAT_SETTINGS) $(ECO_REPEAT_STRONG),7,flow/eco_repeat.tcl))
+$(eval $(call eco_level_round,9_eco_repeat2,9_eco_repeat,$(ECO_REPEAT_SETTINGS) $(ECO_REPEAT_STRONG),$(ECO_ROUND_THREADS),flow/eco_repeat.tcl))
 ECO_REPEAT_FIT := ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_FIT=1
-$(eval $(call eco_level_round,9_eco_repeat3,9_eco_repeat2,$(ECO_REPEAT_SETTINGS) $(ECO_REPEAT_FIT),7,flow/eco_repeat.tcl))
-$(eval $(call eco_level_round,9_eco_repeat4,9_eco_repeat3,$(subst ECO_REPEAT_LIMIT=0.5,ECO_REPEAT_LIMIT=0.499,$(ECO_REPEAT_SETTINGS)) $(ECO_REPEAT_FIT),7,flow/eco_repeat.tcl))
-$(eval $(call eco_level_round,9_eco_repeat5,9_eco_repeat4,$(subst ECO_REPEAT_LIMIT=0.5,ECO_REPEAT_LIMIT=0.499,$(ECO_REPEAT_SETTINGS)) $(ECO_REPEAT_FIT),7,flow/eco_repeat.tcl))
-ECO_LEVEL_FINAL := 9_eco_repeat5
+$(eval $(call eco_level_round,9_eco_repeat3,9_eco_repeat2,$(ECO_REPEAT_SETTINGS) $(ECO_REPEAT_FIT),$(ECO_ROUND_THREADS),flow/eco_repeat.tcl))
+$(eval $(call eco_level_round,9_eco_repeat4,9_eco_repeat3,$(subst ECO_REPEAT_LIMIT=0.5,ECO_REPEAT_LIMIT=0.499,$(ECO_REPEAT_SETTINGS)) $(ECO_REPEAT_FIT),$(ECO_ROUND_THREADS),flow/eco_repeat.tcl))
+$(eval $(call eco_level_round,9_eco_repeat5,9_eco_repeat4,$(subst ECO_REPEAT_LIMIT=0.5,ECO_REPEAT_LIMIT=0.499,$(ECO_REPEAT_SETTINGS)) $(ECO_REPEAT_FIT),$(ECO_ROUND_THREADS),flow/eco_repeat.tcl))
+# A hoist round (flow/eco_hoist.tcl) hangs each clock repeater that stands behind a split of
+# register-tree leaf buffers beside that split, on the split's input net, so that the leaves behind
+# it have their siblings' depth again: the first repeater round's clkbuf_8 on clock_split_22_out
+# took the rpt_data port registers 0.43 ns past the mean clk arrival at ss_100C_1v60 (review case
+# R7, 0.3 ns). The final stage streams it.
+ECO_HOIST_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_CORNER_RC=1 ECO_CLOCK_HOIST=clkbuf_leaf_*_clk_regs
+$(eval $(call eco_level_round,9_eco_hoist,9_eco_repeat5,$(ECO_HOIST_SETTINGS),$(ECO_ROUND_THREADS),flow/eco_repeat.tcl flow/eco_hoist.tcl))
+ECO_LEVEL_FINAL := 9_eco_hoist
 
 $(ECO_STAMPS)/6_final.sha: $(ECO_BUILD)/$(ECO_LEVEL_FINAL).odb FORCE
 	$(call stamp,$(ECO_BUILD)/$(ECO_LEVEL_FINAL).odb flow/finish.tcl flow/stage_timing.tcl flow/stream_gds.py \
