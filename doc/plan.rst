@@ -462,8 +462,8 @@ them sit on three kinds of net:
   the longest wires.
 
 Two electrical rounds (stages ``9_eco_electrical`` and ``9_eco_slew``,
-setting ``ECO_ELECTRICAL``) follow the timing round below, and ``make
-final`` streams the second. A round reads the nets over the limit at
+setting ``ECO_ELECTRICAL``) follow the timing round below, and three
+repeater rounds follow them (below). A round reads the nets over the limit at
 ss_100C_1v60 from the extracted source with the scan controls free, takes
 their diodes off, and gives each group of loads within 200 um a ``buf_8``
 at the group's centre (an SRAM output one buffer at its pin). A clock net
@@ -515,6 +515,20 @@ violations after 14 iterations, when the run was stopped. The setting is
 off in every stage; a chain that keeps off the macros must also spread its
 repeaters over the channel's width and leave room for the edge channel's
 SRAM nets.
+
+Repeater rounds of the frozen level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three repeater rounds (``9_eco_repeat`` to ``9_eco_repeat3``,
+``flow/eco_repeat.tcl``, 7 threads each) follow the electrical rounds, and
+``make final`` streams the third (``FROZEN_FINAL``). They are the ECO
+level's repeater step, described under "Rounds of the ECO level" below:
+the first with buf_16 and clkbuf_16 repeaters, slow drivers at their
+largest size and clock nets included, the second and third with fit sizing
+and a buf_4 beside logic gates with no larger size, at 0.499 ns. Sign-off's
+count of pins over the slew limit at ss_100C_1v60 went 173, 30, 1 and 0
+with setup +0.005 ns and hold +0.051 ns
+(``runs/17_eco_repeat_rounds.rst``, ``runs/18_frozen_closure.rst``).
 
 Far pclk splits
 ~~~~~~~~~~~~~~~
@@ -803,7 +817,7 @@ useful skew on the LLR output registers (``runs/09_kit_update_eco.rst``).
 Rounds of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-level`` runs nine rounds on the frozen level's final database,
+``make eco-level`` runs ten rounds on the frozen level's final database,
 each with ``flow/eco.tcl`` under the updated views. The kit round
 (``9_eco``) swaps the banned cells, repairs with useful skew at each corner's
 RC extraction and rebuilds the nets over the slew and capacitance limits
@@ -812,7 +826,7 @@ it missed setup by 0.285 ns on an input path from ``est_data[16]``, where a
 chain every 250 um ran through a class macro and its first two repeaters
 were legalized round it. Two timing rounds follow (``9_eco_timing`` and
 ``9_eco_setup``): the kit round's useful skew and repair without the
-electrical steps, each on the database before it, 7 threads each. The first
+electrical steps, each on the database before it. The first
 delayed the clock of eight leaves of registers that capture the decoder
 inputs and took sign-off's setup to -0.009 ns and its slew misses at
 ss_100C_1v60 from 703 to 215; the second took the slew misses to 171 and
@@ -823,7 +837,7 @@ registers past the skew step's 0.25 ns offset from the mean arrival (review
 case R7), and a larger last gate slows the driver that it shares with seven
 others. The repair had read +0.002 ns on that path, since it times a
 changed cell on an estimate of its nets. A sizing round (``9_eco_sizing``,
-``flow/eco_sizing.tcl``, 8 threads) therefore swaps gate sizes on the worst
+``flow/eco_sizing.tcl``) therefore swaps gate sizes on the worst
 paths with every net kept on its extracted wires at each corner's RC, and
 keeps a swap only if hold stays at its margin and no slew or capacitance
 miss is added. It took six large buffers and inverters of the
@@ -833,9 +847,8 @@ over the slew limit at ss_100C_1v60, most on the input nets of repeaters
 that stand on each side of an SRAM row: the router takes such a net round
 the macro, largely on met1 and met2 along the macro and die edges (up to
 1.6 mm, 2.7 kOhm and 0.36 pF). Five repeater rounds follow
-(``9_eco_repeat`` to ``9_eco_repeat5``, ``flow/eco_repeat.tcl``, 7 threads
-each). Each reads the routed wire of every net with a standard-cell pin over
-the limit as a graph weighted by each layer's resistance, and puts one to
+(``9_eco_repeat`` to ``9_eco_repeat5``, ``flow/eco_repeat.tcl``). Each
+reads the routed wire of every net with a standard-cell pin over the limit as a graph weighted by each layer's resistance, and puts one to
 three repeaters at equal shares of the resistance on the path to the
 farthest load, so that a repeater stands in the channel that the wire
 took; a slow driver on a short wire is sized up instead, and from the
@@ -844,8 +857,22 @@ The first round used buf_8 and clkbuf_8 and took clock nets too, the
 second buf_16 and clkbuf_16 with slow drivers at their largest size, the
 third to fifth sized drivers to fit, the fourth and fifth at 0.499 ns.
 Sign-off's count at ss_100C_1v60 went 171, 71, 56, 25, 2 and 0
-(``runs/17_eco_repeat_rounds.rst``). The final stage streams the fifth
-round.
+(``runs/17_eco_repeat_rounds.rst``). The first repeater round's clkbuf_8
+on a split of the register tree left three leaves one buffer deeper than
+their siblings, and the ``rpt_data`` port registers behind them 0.43 ns
+after the mean ``clk`` arrival at ss_100C_1v60 (review case R7, 0.3 ns). A
+hoist round (``9_eco_hoist``, ``flow/eco_hoist.tcl``) therefore hangs each
+clock repeater whose loads are all register-tree leaf buffers on its
+split's input net, beside the split, where the estimated slew on both nets
+stays under 0.4 ns; a trial on the fifth round's database took R7 to
++0.263 ns with setup +0.056 ns (``runs/18_frozen_closure.rst``). The final
+stage streams the hoist round.
+
+The figures in this section come from the rounds on the frozen level's
+former final database (``9_eco_slew``, commit ``e4dd099``). Since the
+frozen level now streams its third repeater round, every round of the ECO
+level runs again on that database, the rounds after the kit round with 10
+threads each.
 
 RTL freeze
 ----------

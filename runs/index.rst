@@ -345,3 +345,30 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``18_frozen_closure`` (a)
+     - 1
+     - third repeater round on the frozen level (``9_eco_repeat3``); sign-off trial: no slew pin
+     - +0.005
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``18_frozen_closure`` (b)
+     - 1
+     - frozen level final (``make final`` streams ``9_eco_repeat3``, commit ``3f3dddd``), sign-off ``full_repeat3``: ``SIGNOFF PASS``
+     - +0.005
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``18_frozen_closure`` (c)
+     - 1
+     - hoist round trial on the ECO level's final database of ``e4dd099`` (not a make stage); sign-off trial: slack, electrical, clocks pass; R7 ``clk`` +0.263 ns
+     - +0.056
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
