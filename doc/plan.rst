@@ -813,6 +813,10 @@ inputs, +3.047 / +2.874 ns (0.173 ns) from ``llr_in_*`` and +1.733 /
 +1.666 ns (0.067 ns) to ``llr_out_*``. The margin is kept on the LLR paths
 and not on the decoder inputs, where the ECO level recovers the cost with
 useful skew on the LLR output registers (``runs/09_kit_update_eco.rst``).
+On the final database of commit ``3f3dddd`` it reads -0.011 / -0.108 ns
+(cost 0.097 ns) from the decoder inputs, +3.051 / +2.878 ns (0.173 ns) from
+``llr_in_*`` and +1.394 / +1.354 ns (0.040 ns) to ``llr_out_*``: the
+margin is still not kept on the decoder inputs (``signoff/pending``).
 
 Rounds of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -127,6 +127,34 @@ and ``clknet_2_2__leaf_u_regs.memory_clk``. Behind the one on
 ``clock_split_22_out`` the ``rpt_data`` registers stay within R7 here
 (+0.265 ns at most), where the ECO level's clkbuf_8 took them to 0.43 ns
 (below).
+``make kit-cost`` on it (installed and raised ``rcx_patterns`` rules,
+ss_100C_1v60, ``func``)::
+
+    kit_cost: paths             installed    updated       cost
+    kit_cost: decoder_inputs       -0.011     -0.108      0.097
+    kit_cost: llr_inputs           +3.051     +2.878      0.173
+    kit_cost: llr_outputs          +1.394     +1.354      0.040
+
+so the 0.27 ns margin of ``doc/plan.rst`` ("Margin for the update") is kept
+on the LLR paths and not on the decoder inputs, as on every final database
+before; ``signoff/pending`` lists it (row ``kit-cost``).
+
+``signoff run signoff/bassoon_nvt.toml --release --out
+build/signoff/release_frozen_repeat3 -j 6`` from a clean clone of commit
+``b3a3fec`` (these records), with ``build`` linked to the same build
+folder (about 39 minutes), ended::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bassoon_nvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as ``full_repeat3``, whose rows in
+``runs/signoff.csv`` ``record`` compared.
+
 The hand-off views of the frozen level were built again from this
 database with sign-off's SPEF (``make handoff-bassoon_nvt
 HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_repeat3/parasitics``).

@@ -372,3 +372,12 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``18_frozen_closure`` (d)
+     - 1
+     - frozen level final, ``signoff run --release`` from a clean clone of ``b3a3fec`` (``release_frozen_repeat3``): ``SIGNOFF PASS``, 30 passed
+     - +0.005
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%

@@ -28,7 +28,9 @@ commit `e4dd099`), with the project's `check-clocks` failing there on review
 case R7. Since the frozen level now streams three more rounds, `make
 eco-level` runs every ECO round again on the new final database and ends in
 a hoist round for R7; that rebuild is not finished or signed off at this
-commit. Both points are listed in `signoff/pending`.
+commit. Both points are listed in `signoff/pending`, with the frozen
+level's margin for the kit update on the decoder input paths, which is not
+kept (`make kit-cost`; the table below).
 
 **Frozen level `bassoon_nvt`.** The block was built from synthesis to a
 routed GDS by the flow of commit `36debf0` (`runs/07_closure_pass.rst`).
@@ -51,7 +53,10 @@ limits at any corner), `clocks`, DRC and LVS with the kit's decks among
 them. `make own-checks` on the same database passes scan shift, the
 four-state reset check, `check-clocks` (R7 `clk` +0.265 ns and `pclk`
 +0.272 ns at ss_100C_1v60, S1 least margin +0.249 ns, no clock pin over
-0.5 ns; 10 before) and utilization.
+0.5 ns; 10 before) and utilization. `signoff run --release` on the same
+database (`build/signoff/release_frozen_repeat3`, clean clone of commit
+`b3a3fec`) ends in `SIGNOFF PASS` with 30 checks passed, `record` among
+them.
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
 absorbed by ECO rounds on the frozen level's final database. The figures
@@ -102,8 +107,9 @@ ended in `SIGNOFF FAIL` with 29 checks passed and `electrical` failed; on
 that release's ECO database (`build/signoff/release_eco`, clean clone of
 commit `c0709fc`) in `SIGNOFF FAIL` with `slack`, `electrical` and `record`
 failed (`runs/14_electrical_rounds.rst`). Since then the frozen level has
-three repeater rounds and signs off, and the ECO level signed off on the
-former frozen database; both levels have not yet signed off from one
+three repeater rounds and signs off, at `--release` too
+(`build/signoff/release_frozen_repeat3`), and the ECO level signed off on
+the former frozen database; both levels have not yet signed off from one
 commit, since the ECO level's rounds on the new frozen database are not
 finished, so no new release is named.
 
@@ -143,14 +149,13 @@ corner, so every slack, power and IR figure is an estimate.
 | equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
 | scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains, 4,424 flip-flops (`make scan-shift` on the level's database) |
 | no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | none (the patched RTL, `make reset-xcheck RESET_DESIGN=build/bassoon_nvt_eco/design.json`) |
-| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.007 ns on the decoder inputs (the update costs 0.095 ns there) | not applicable: the update is in |
+| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: -0.011 ns on the decoder inputs on the flow's extraction, +0.005 ns at sign-off (the update costs 0.097 ns there; `make kit-cost`), **miss** | not applicable: the update is in |
 
 Sources: the `bassoon_nvt` column is from `build/signoff/full_repeat3` on
 the final database of `make final` at commit `3f3dddd`
 (`runs/18_frozen_closure.rst`), with `make own-checks` on the same
 database for R7, S1, insertion delay, scan shift and utilization, and
-`make kit-cost` (on an older final database, `runs/08_routed_eco.rst`) for
-the margin. The `bassoon_nvt_eco` column is from
+`make kit-cost` on the same database for the margin. The `bassoon_nvt_eco` column is from
 `build/signoff/full_eco_repeat` on the level's final database of `make
 eco-level` at commit `e4dd099` (`runs/17_eco_repeat_rounds.rst`), whose
 rounds ran on the frozen level's former final database, with the own
