@@ -43,7 +43,7 @@ pending row, now removed. ``check-clocks`` on the second round's database
 with that trial's SPEF (``build/signoff/trial_frozen_repeat2``) passed:
 no clock pin over 0.5 ns at any corner (worst 0.485 ns at ss_100C_1v60;
 10 before), R7 ``clk`` and ``pclk`` within 0.3 ns, S1 margins at least
-+0.290 ns.
++0.265 ns.
 
 Streaming it
 ------------
@@ -52,10 +52,12 @@ Streaming it
 Makefile). The first attempt did not: ``flow/finish.tcl`` read
 ``FINISH_SOURCE`` with ``9_eco_slew`` as its default and the frozen rule
 did not set it, so the final stage wrote the old database again under a
-new stamp. A sign-off ``--record`` run on that database reproduced the
-figures of ``full_slew`` (setup +0.00859 ns, ``electrical`` failed, 28
-passed), and the ECO level's kit round started on it was stopped after 45
-minutes. ``flow/finish.tcl`` now has no default and stops when
+new stamp. A sign-off ``--record`` run on that database (in
+``build/signoff/full_repeat3``, since overwritten by the run below)
+reproduced the figures of ``full_slew`` (setup +0.00859 ns,
+``electrical`` failed, 28 passed), ``make own-checks`` on it failed
+``check-clocks`` on the same 10 ``clk`` pins, and the ECO level's kit
+round started on it was stopped after 45 minutes. ``flow/finish.tcl`` now has no default and stops when
 ``FINISH_SOURCE`` is not set, and the frozen final rule sets it and holds
 it in its stamp, as the ECO level's did.
 
@@ -127,7 +129,8 @@ and ``clknet_2_2__leaf_u_regs.memory_clk``. Behind the one on
 ``clock_split_22_out`` the ``rpt_data`` registers stay within R7 here
 (+0.265 ns at most), where the ECO level's clkbuf_8 took them to 0.43 ns
 (below).
-``make kit-cost`` on it (installed and raised ``rcx_patterns`` rules,
+
+``make kit-cost`` on the same database (installed and raised ``rcx_patterns`` rules,
 ss_100C_1v60, ``func``)::
 
     kit_cost: paths             installed    updated       cost
@@ -221,3 +224,22 @@ of its rounds runs again on the new one: ``make eco-level`` at commit
 ``3f3dddd`` (kit round with 8 threads, the rounds after it with 10). The
 figures of the ECO level in the README and in ``runs/signoff.csv`` stay
 those of ``full_eco_repeat`` until it has run and signed off.
+
+The kit round (8 threads, 1 h 23 min from 21:47 to 23:10 by its log)
+swapped the banned cells and rebuilt the nets over the limits as before:
+934 cells added, 242 resized, 612 removed, 4,961 nets changed, 98.9% of
+the placed cells in place by name, 0 DRC markers, 2 antenna nets left
+after two antenna rounds (``build/bassoon_nvt_eco/reports/9_eco_summary.txt``).
+Sign-off ``--only slack,electrical`` on it (``-D final=9_eco``,
+``build/signoff/trial_eco_kit2``)::
+
+    FAIL  electrical   13 of 19 items passed
+          fail slew/func/ss_100C_1v60: 510 pins over; worst eco_slew_532/A 1.551 ns (at most 0.5), eco_slew_743/A 1.46 ns (at most 0.5)
+    FAIL  slack        44 of 45 items passed
+          fail setup/func/ss_100C_1v60: -0.29728 ns (at least 0), est_data[16] to u_update.est_data_q[16]$_DFF_P_/D; 35 of 9434 endpoints miss, by 1.439 ns in all
+    figures: setup_slack_ns=-0.29728 hold_slack_ns=0.041994
+
+with 29 pins over at tt_025C_1v80 and 9 at ff_n40C_1v95 and no capacitance
+miss. That is close to the kit round's result on the former database
+(setup -0.285 ns on the same input path, 703 slew pins at ss_100C_1v60),
+which the timing, sizing and repeater rounds that follow were written for.
