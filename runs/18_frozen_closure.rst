@@ -243,3 +243,15 @@ with 29 pins over at tt_025C_1v80 and 9 at ff_n40C_1v95 and no capacitance
 miss. That is close to the kit round's result on the former database
 (setup -0.285 ns on the same input path, 703 slew pins at ss_100C_1v60),
 which the timing, sizing and repeater rounds that follow were written for.
+
+The first timing round (``9_eco_timing``, 10 threads) repaired and routed
+its changed nets (432 nets cleared after global routing, detailed routing
+34 minutes), then ran its first antenna round. That round's detailed
+routing came down to 4 violations (one short on met1, three on met2) by
+its 20th iteration and still had them at its 43rd, about 80 minutes in,
+each iteration taking up to 9 minutes, when the run was stopped. The
+round's output database was not written, so ``make eco-level`` runs it
+again from the kit round's database. The router repeats a run exactly at
+a fixed thread count, so the same round at 10 threads would meet the same
+shorts; the cause (which nets, and why no iteration clears them) is not
+read yet, since the router writes its DRC report only at the end.

@@ -96,7 +96,12 @@ and `check-clocks` passing (`runs/18_frozen_closure.rst`). `make
 eco-level` now runs the kit round, the timing, sizing and repeater rounds
 and that hoist round (the rounds after the kit round with 10 threads) on
 the frozen level's new final database, and its figures will replace these
-when it has run and signed off.
+when it has run and signed off. So far its kit round has run there (a
+sign-off trial reads setup -0.297 ns and 510 pins over the slew limit at
+ss_100C_1v60, close to the kit round on the former database, -0.285 ns and
+703), and the first timing round was stopped in its first antenna round,
+whose detailed routing still had 4 shorts (met1 and met2) after 43
+iterations (`runs/18_frozen_closure.rst`).
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
