@@ -176,11 +176,36 @@ proc clear_pin_nets {pin {widen 1}} {
 # clears ahead of routing. A router stopped so keeps its violation markers, and a second route in
 # the same session ends on thousands that no window takes up again (6,595 in one trial). The
 # route is therefore taken up again by a new session from the checkpoint before routing.
+#
+# An antenna round's routing, and every routing of a session that takes up a stuck one, stops after
+# a fixed number of iterations. One antenna round held 4 shorts from iteration 16 to 43, up to 9
+# minutes an iteration, on the 11 diodes it had inserted; no antenna round that converged went past
+# iteration 11. The nets of the markers left are then cleared and routed again in a new session.
+set stuck_iterations 14
 proc route_eco {label} {
     set log $::report_dir/${::eco_name}_$label.log
+    set report $::report_dir/${::eco_name}_drc.rpt
+    set capped [expr {[string match antenna_* $label] || [file exists $::report_dir/${::eco_name}_stuck.txt]}]
+    set options [expr {$capped ? [list -droute_end_iter $::stuck_iterations] : {}}]
     utl::teeFileBegin $log
-    set failed [catch { detailed_route -output_drc $::report_dir/${::eco_name}_drc.rpt -save_guide_updates -verbose 1 } message]
+    set failed [catch { detailed_route -output_drc $report -save_guide_updates -verbose 1 {*}$options } message]
     utl::teeFileEnd
+    if {!$failed && $capped} {
+        set nets [marker_nets $report]
+        if {![llength $nets]} return
+        incr ::attempt
+        if {$::attempt > 6} { error "eco: detailed routing stopped $::attempt times" }
+        file copy -force $report $::report_dir/${::eco_name}_${label}_drc.rpt
+        set file [open $::report_dir/${::eco_name}_stuck.txt a]
+        puts $file [list $label $nets]
+        close $file
+        set cleared 0
+        foreach name $nets { incr cleared [clear_net $name] }
+        puts "eco: $label left markers on [llength $nets] nets after $::stuck_iterations iterations, $cleared cleared"
+        if {!$cleared} { error "eco: nothing left to clear after $label" }
+        step_done "stuck $label"
+        resume_route
+    }
     if {!$failed} return
     set pins [pins_without_access $log]
     if {![llength $pins]} { error $message }
@@ -196,11 +221,47 @@ proc route_eco {label} {
     puts "eco: $label stopped on $pins without access, $cleared nets cleared"
     if {!$cleared} { error "eco: nothing left to clear around $pins" }
     step_done "stopped $label"
+    resume_route
+}
+
+# Take up the routing in a new session from a checkpoint of this one.
+proc resume_route {} {
     save_repair
     write_checkpoint ${::eco_name}_grt
     puts "eco: routing again in a new session, attempt [expr {$::attempt + 1}]"
     exec env ECO_RESUME=route ECO_ATTEMPT=$::attempt openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
     exit 0
+}
+
+# The signal nets named by the router's DRC report, which lists each marker's sources.
+proc marker_nets {report} {
+    if {![file exists $report]} { error "eco: the router wrote no DRC report $report" }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set block [ord::get_db_block]
+    set nets {}
+    set markers 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*violation type:} $line]} { incr markers }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            regsub {^net:} $source {} name
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $name }
+        }
+    }
+    set nets [lsort -unique $nets]
+    if {$markers && ![llength $nets]} { error "eco: $markers markers in $report name no signal net" }
+    return $nets
+}
+
+# Clear the wires of one net by name.
+proc clear_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} { return 0 }
+    odb::dbWire_destroy $wire
+    return 1
 }
 
 # Keep the figures, times and changes so far for a session that takes up the routing.
@@ -268,6 +329,9 @@ if {$resume} {
     set changes [dict get $repair changes]
     puts "eco: resumed at detailed routing from $build_dir/${eco_name}_grt.odb"
 } else {
+    # a new round starts with no stuck routing of an earlier run
+    file delete -force $report_dir/${eco_name}_stuck.txt
+
     # take out the fill
     remove_fillers
 
