@@ -21,6 +21,11 @@ set route_repeat [expr {[setting ECO_ROUTE_REPEAT ""] ne ""}]
 # buffers (the name pattern of the leaf buffers) beside that split, in place of the clock driver
 # sizing, useful skew and repair.
 set clock_hoist [setting ECO_CLOCK_HOIST ""]
+# An edge-margin round repairs the paths from the decoder inputs against their input delay raised by
+# a margin in ns, so that the frozen design keeps that much setup slack on them for the kit
+# update's cost (doc/plan.rst, "Margin for the update"). Only its useful skew and repair see the
+# raised delay; every figure that it reports is timed under the SDC as written.
+set edge_margin [setting ECO_EDGE_MARGIN 0]
 if {$electrical || $clock_moves || $prune || $route_repeat || $clock_hoist ne ""} { source flow/eco_electrical.tcl }
 if {$path_sizing || $route_repeat} { source flow/eco_sizing.tcl }
 if {$route_repeat || $clock_hoist ne ""} { source flow/eco_repeat.tcl }
@@ -78,6 +83,20 @@ proc measure {label} {
                 $slew_misses $capacitance_misses $clock_pins_over $::typical_corner $clock_slew]
         }
     }
+}
+
+# Raise the functional mode's input delay of the decoder inputs by the edge margin, from the value
+# that constraints/func.sdc gives them.
+proc raise_edge_delays {} {
+    if {$::edge_margin == 0} return
+    set file [open constraints/func.sdc]
+    set text [read $file]
+    close $file
+    set found [regexp -all -inline -line {^set_input_delay \{\*\}\$core_arrival -max (\S+) \$decoder_inputs$} $text]
+    if {[llength $found] != 2} { error "eco: constraints/func.sdc gives no single -max input delay of \$decoder_inputs" }
+    set delay [expr {[lindex $found 1] + $::edge_margin}]
+    uplevel #0 [list set_input_delay {*}$::core_arrival -max $delay $::decoder_inputs]
+    puts "eco: decoder input delay [lindex $found 1] ns raised to $delay ns for the repair"
 }
 
 # Mend hold in each mode where it fell below the margin.
@@ -480,6 +499,7 @@ if {$resume} {
         # Hold may fall to skew_hold_floor, since the hold repair below follows.
         if {$skew} {
             read_mode_constraints func
+            raise_edge_delays
             skew_leaves -0.10 0.25
             share_sync_leaves build/$design_name/1_synth.sync $hold_margin
             load_parasitics $source_spef
@@ -505,6 +525,7 @@ if {$resume} {
             } else {
                 repair_design -max_utilization $max_repair_utilization
             }
+            if {$mode eq "func"} { raise_edge_delays }
             repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_utilization
             repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
         }
