@@ -97,9 +97,9 @@ $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/cl
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
 
-# The final stage streams the last ECO round, the third repeater round below, under the names that
+# The final stage streams the last ECO round, the edge-margin round below, under the names that
 # sign-off reads.
-FROZEN_FINAL := 9_eco_repeat3
+FROZEN_FINAL := 9_eco_margin
 $(STAMPS)/6_final.sha: $(BUILD)/$(FROZEN_FINAL).odb FORCE
 	$(call stamp,$(BUILD)/$(FROZEN_FINAL).odb flow/finish.tcl $(SESSION) $(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py \
 	    $(KIT_VIEWS),THREADS=$(THREADS) FINISH_SOURCE=$(FROZEN_FINAL))
@@ -160,9 +160,15 @@ $(eval $(call eco_round,9_eco_repeat,9_eco_slew,$(REPEAT_SETTINGS),$(ELECTRICAL_
 REPEAT_FIT_SETTINGS := ECO_ROUTE_REPEAT=1 ECO_CORNER_RC=1 ECO_REPEAT_LIMIT=0.499 ECO_REPEAT_CLOCKS=1 \
     ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_FIT=1
 $(eval $(call eco_round,9_eco_repeat2,9_eco_repeat,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
-# A third repeater round, with the second's settings, takes the pin that the second left, and make
-# final streams it (FROZEN_FINAL).
+# A third repeater round, with the second's settings, takes the pin that the second left.
 $(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
+
+# The edge-margin round keeps the setup margin that doc/plan.rst ("Margin for the update") sets on
+# the paths from the decoder inputs for the kit update's cost: it rebuilds the fanout trees of the
+# select nets under llr_out_ready (flow/eco_fanout.tcl) and repairs against the decoder inputs' input
+# delay raised by 0.35 ns (runs/19_edge_margin.rst). make final streams it (FROZEN_FINAL).
+MARGIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.35 ECO_FANOUT_TREES=1
+$(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl,4))
 
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
