@@ -50,10 +50,12 @@ kit: $(KIT_VIEWS)
 # content stamps
 # A stamp holds the sha256 of a step's inputs and settings and is rewritten only when that sum
 # changes, so a step reruns when the content of an input changes and never because of a date.
+# The new sum goes to a file named by the shell's process number, since two make runs that share a
+# build folder (own checks and hand-off views) met on one temporary name.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+	@new=$@.new.$$$$; { printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "stamp: $(@F) changed"; fi
 endef
 
 # kit views

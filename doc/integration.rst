@@ -125,8 +125,8 @@ Setup, hold and clock-to-output arcs count from the ``clk`` and
 ``apb_pclk`` ports, so they include the block's clock insertion delay. The
 models also give that delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. In the views of the frozen level's final database
-(``make final`` at commit ``3f3dddd``, the eight ECO rounds included), with
-sign-off's SPEF of each corner (``build/signoff/full_repeat3``), it is:
+(``make final`` at commit ``b14fe8f``, the nine ECO rounds included), with
+sign-off's SPEF of each corner (``build/signoff/full_margin``), it is:
 
 .. list-table::
    :header-rows: 1

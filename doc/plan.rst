@@ -521,7 +521,7 @@ Repeater rounds of the frozen level
 
 Three repeater rounds (``9_eco_repeat`` to ``9_eco_repeat3``,
 ``flow/eco_repeat.tcl``, 7 threads each) follow the electrical rounds, and
-``make final`` streams the third (``FROZEN_FINAL``). They are the ECO
+the edge-margin round below follows them. They are the ECO
 level's repeater step, described under "Rounds of the ECO level" below:
 the first with buf_16 and clkbuf_16 repeaters, slow drivers at their
 largest size and clock nets included, the second and third with fit sizing
@@ -529,6 +529,26 @@ and a buf_4 beside logic gates with no larger size, at 0.499 ns. Sign-off's
 count of pins over the slew limit at ss_100C_1v60 went 173, 30, 1 and 0
 with setup +0.005 ns and hold +0.051 ns
 (``runs/17_eco_repeat_rounds.rst``, ``runs/18_frozen_closure.rst``).
+
+Edge-margin round of the frozen level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last round of the frozen level (``9_eco_margin``, 4 threads) is there
+for the margin that "Margin for the update" below sets on the paths from
+the decoder inputs. It runs the timing round's repair at each corner's RC
+against the decoder inputs' input delay raised by 0.35 ns
+(``ECO_EDGE_MARGIN``), without useful skew, and first rebuilds the fanout
+trees of the select nets under ``llr_out_ready`` (``ECO_FANOUT_TREES``,
+``flow/eco_fanout.tcl``): where a gate on those paths feeds at least 32
+sinks through buffers, all within 300 um, the buffers go and the sinks hang
+on one level of equal buffers at the centres of their clusters, with the
+cluster count, buffer, trunk and root size that give the sinks the best
+setup slack. Useful skew is left out, since on the ``llr_out_data``
+registers it took them past review case R7 (0.321 ns at sign-off). On the
+third repeater round's database the round rebuilt two trees (61 buffers
+out, 15 in) and took sign-off's setup from +0.005 to +0.210 ns with hold at
++0.051 ns (``runs/19_edge_margin.rst``). ``make final`` streams it
+(``FROZEN_FINAL``).
 
 Far pclk splits
 ~~~~~~~~~~~~~~~
@@ -815,8 +835,15 @@ and not on the decoder inputs, where the ECO level recovers the cost with
 useful skew on the LLR output registers (``runs/09_kit_update_eco.rst``).
 On the final database of commit ``3f3dddd`` it reads -0.011 / -0.108 ns
 (cost 0.097 ns) from the decoder inputs, +3.051 / +2.878 ns (0.173 ns) from
-``llr_in_*`` and +1.394 / +1.354 ns (0.040 ns) to ``llr_out_*``: the
-margin is still not kept on the decoder inputs (``signoff/pending``).
+``llr_in_*`` and +1.394 / +1.354 ns (0.040 ns) to ``llr_out_*``. The
+edge-margin round above was written for the decoder inputs; on the final
+database of commit ``b14fe8f`` ``make kit-cost`` reads +0.213 / +0.100 ns
+(cost 0.113 ns) from them, +3.050 / +2.877 ns (0.173 ns) from
+``llr_in_*`` and +1.378 / +1.337 ns (0.041 ns) to ``llr_out_*``. The
+decoder inputs now keep more than the update costs them, but not the
+0.27 ns set here: 0.057 ns short, on ``est_data`` paths of 1.46 mm, the
+select tree under ``llr_out_ready`` and its skid path to ``llr_in_ready``
+(``runs/19_edge_margin.rst``, ``signoff/pending``).
 
 Rounds of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -381,3 +381,30 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``19_edge_margin`` (a)
+     - 1
+     - edge-margin trial with useful skew (``ECO_SKEW``, raise 0.30 ns) on ``9_eco_repeat3``, not a make stage; sign-off trial: slack, electrical, clocks pass; R7 ``clk`` 0.321 ns at sign-off, not taken
+     - +0.090
+     - 0
+     - +0.029
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``19_edge_margin`` (b)
+     - 1
+     - edge-margin round ``9_eco_margin`` (fanout trees, raise 0.35 ns) on ``9_eco_repeat3``; sign-off trial: slack, electrical, clocks pass; ``make kit-cost`` decoder inputs +0.213 ns
+     - +0.210
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``19_edge_margin`` (c)
+     - 1
+     - frozen level final (``make final`` streams ``9_eco_margin``, commit ``b14fe8f``), sign-off ``full_margin``: ``SIGNOFF PASS``
+     - +0.210
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%

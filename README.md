@@ -20,17 +20,17 @@ use met1 to met4, and the supply grid met4 and met5.*
 ## Targets and results
 
 The frozen level `bassoon_nvt` signs off: `signoff run --record` gives
-`SIGNOFF PASS` on its final database (`build/signoff/full_repeat3`, `make
-final` at commit `3f3dddd`), and `make own-checks` passes on it. The
-ECO level `bassoon_nvt_eco` signed off on its rounds over the frozen level's
-former final database (`build/signoff/full_eco_repeat`, `make eco-level` at
-commit `e4dd099`), with the project's `check-clocks` failing there on review
-case R7. Since the frozen level now streams three more rounds, `make
-eco-level` runs every ECO round again on the new final database and ends in
-a hoist round for R7; that rebuild is not finished or signed off at this
-commit. Both points are listed in `signoff/pending`, with the frozen
-level's margin for the kit update on the decoder input paths, which is not
-kept (`make kit-cost`; the table below).
+`SIGNOFF PASS` on its final database (`build/signoff/full_margin`, `make
+final` at commit `b14fe8f`), and `make own-checks` passes on it. Its
+margin for the kit update on the decoder input paths is +0.213 ns against
+the 0.27 ns of `doc/plan.rst`, still short (`make kit-cost`; the table
+below). The ECO level `bassoon_nvt_eco` signed off on its rounds over an
+earlier frozen final database (`build/signoff/full_eco_repeat`, `make
+eco-level` at commit `e4dd099`), with the project's `check-clocks` failing
+there on review case R7. Since then the frozen level has four more rounds,
+so `make eco-level` runs every ECO round again on the new final database
+and ends in a hoist round for R7; that rebuild is not finished or signed off
+at this commit. All three points are listed in `signoff/pending`.
 
 **Frozen level `bassoon_nvt`.** The block was built from synthesis to a
 routed GDS by the flow of commit `36debf0` (`runs/07_closure_pass.rst`).
@@ -44,19 +44,22 @@ three repeater rounds put repeaters on the routed paths of the nets still
 over the slew limit, at equal shares of each path's resistance
 (`flow/eco_repeat.tcl`, `runs/17_eco_repeat_rounds.rst`,
 `runs/18_frozen_closure.rst`); they took sign-off's count of pins over the
-slew limit at ss_100C_1v60 from 173 to 30, 1 and 0. `make eco` and `make
-final` give the final database. `signoff run --record` on it
-(`build/signoff/full_repeat3`) ends in `SIGNOFF PASS`: all 29 checks that
-apply pass, `slack` (setup +0.005 ns at ss_100C_1v60, hold +0.051 ns at
-ff_n40C_1v95), `electrical` (no pin over the slew, capacitance or fanout
-limits at any corner), `clocks`, DRC and LVS with the kit's decks among
-them. `make own-checks` on the same database passes scan shift, the
-four-state reset check, `check-clocks` (R7 `clk` +0.265 ns and `pclk`
-+0.272 ns at ss_100C_1v60, S1 least margin +0.249 ns, no clock pin over
-0.5 ns; 10 before) and utilization. `signoff run --release` on the same
-database (`build/signoff/release_frozen_repeat3`, clean clone of commit
-`b3a3fec`) ends in `SIGNOFF PASS` with 30 checks passed, `record` among
-them.
+slew limit at ss_100C_1v60 from 173 to 30, 1 and 0. A last round rebuilt
+the fanout trees of the select nets under `llr_out_ready` and repaired
+against a raised input delay on the decoder inputs, for the kit update's
+margin there (`flow/eco_fanout.tcl`, `runs/19_edge_margin.rst`); it took
+setup from +0.005 to +0.210 ns. `make eco` and `make final` give the final
+database. `signoff run --record` on it (`build/signoff/full_margin`) ends
+in `SIGNOFF PASS`: all 29 checks that apply pass, `slack` (setup +0.210 ns
+at ss_100C_1v60, hold +0.051 ns at ff_n40C_1v95), `electrical` (no pin
+over the slew, capacitance or fanout limits at any corner), `clocks`, DRC
+and LVS with the kit's decks among them. `make own-checks` on the same
+database passes scan shift, the four-state reset check, `check-clocks`
+(R7 `clk` +0.266 ns and `pclk` +0.272 ns at ss_100C_1v60, S1 least
+margin +0.249 ns, no clock pin over 0.5 ns) and utilization. The database before the last round
+signed off at `--release` too (`build/signoff/release_frozen_repeat3`,
+clean clone of commit `b3a3fec`, 30 checks passed, `record` among them); no
+`--release` run has been made on the present one.
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
 absorbed by ECO rounds on the frozen level's final database. The figures
@@ -96,12 +99,12 @@ and `check-clocks` passing (`runs/18_frozen_closure.rst`). `make
 eco-level` now runs the kit round, the timing, sizing and repeater rounds
 and that hoist round (the rounds after the kit round with 10 threads) on
 the frozen level's new final database, and its figures will replace these
-when it has run and signed off. So far its kit round has run there (a
-sign-off trial reads setup -0.297 ns and 510 pins over the slew limit at
-ss_100C_1v60, close to the kit round on the former database, -0.285 ns and
-703), and the first timing round was stopped in its first antenna round,
-whose detailed routing still had 4 shorts (met1 and met2) after 43
-iterations (`runs/18_frozen_closure.rst`).
+when it has run and signed off. On the frozen database before the last
+round its kit round ran (a sign-off trial read setup -0.297 ns and 510 pins
+over the slew limit at ss_100C_1v60) and its first timing round stopped on
+3 shorts at the corner of an SRAM macro that rerouting the nets did not
+clear (`runs/19_edge_margin.rst`); it has started again on the present
+frozen database.
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
@@ -112,17 +115,16 @@ ended in `SIGNOFF FAIL` with 29 checks passed and `electrical` failed; on
 that release's ECO database (`build/signoff/release_eco`, clean clone of
 commit `c0709fc`) in `SIGNOFF FAIL` with `slack`, `electrical` and `record`
 failed (`runs/14_electrical_rounds.rst`). Since then the frozen level has
-three repeater rounds and signs off, at `--release` too
-(`build/signoff/release_frozen_repeat3`), and the ECO level signed off on
-the former frozen database; both levels have not yet signed off from one
-commit, since the ECO level's rounds on the new frozen database are not
-finished, so no new release is named.
+four more rounds and signs off (`build/signoff/full_margin`), and the ECO
+level signed off on an earlier frozen database; both levels have not yet
+signed off from one commit, since the ECO level's rounds on the new frozen
+database are not finished, so no new release is named.
 
 Hand-off views (`make handoff`, checked by `make handoff-check`) are built
 for both levels: GDS, LEF abstract, netlist, a Liberty model and a SPEF at
 each corner and the SDC of each mode. Each level's views come from its
 final database above, with sign-off's extraction at each corner's RC
-(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_repeat3/parasitics`,
+(`make handoff-bassoon_nvt HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_margin/parasitics`,
 `make handoff-bassoon_nvt_eco HANDOFF_PARASITICS_bassoon_nvt_eco=build/signoff/full_eco_repeat/parasitics`),
 as `parasitics.txt` beside them says.
 
@@ -131,13 +133,13 @@ corner, so every slack, power and IR figure is an estimate.
 
 | target | limit | `bassoon_nvt` (installed kit) | `bassoon_nvt_eco` (updated kit) |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.005 ns | +0.054 ns |
+| core clock, setup at ss_100C_1v60, `func` | 13.333 ns, slack >= 0 | +0.210 ns | +0.054 ns |
 | scan shift, setup at ss_100C_1v60, `shift` | 40 ns, slack >= 0 | +3.124 ns | +2.684 ns |
 | hold, both modes, every corner | slack >= 0 | +0.051 ns at ff_n40C_1v95 | +0.051 ns at ff_n40C_1v95 |
 | clock slew at register pins | 150 ps at tt_025C_1v80 | 135 ps | 142 ps |
-| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.280 ns, `pclk` 0.281 ns; R7 `clk` +0.265 ns, `pclk` +0.272 ns | sign-off `clk` 0.429 ns, `pclk` 0.286 ns; R7 `clk` +0.405 ns, **miss** (one register, `u_report.rpt_data[14]`), `pclk` +0.277 ns |
+| port registers against the mean clock arrival | sign-off 0.5 ns (`clk`), 0.6 ns (`pclk`); review case R7 0.3 ns | sign-off `clk` 0.280 ns, `pclk` 0.281 ns; R7 `clk` +0.266 ns, `pclk` +0.272 ns | sign-off `clk` 0.429 ns, `pclk` 0.286 ns; R7 `clk` +0.405 ns, **miss** (one register, `u_report.rpt_data[14]`), `pclk` +0.277 ns |
 | SRAM clock after its capture registers (S1) | hold time plus 0.05 ns at every corner | least margin +0.249 ns at ff_n40C_1v95 | least margin +0.147 ns at ff_n40C_1v95 |
-| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.264 / 3.016 / 2.071 ns (1.092 / 0.626 / 0.425 ns), `pclk` 1.357 / 0.810 / 0.573 ns (0.348 / 0.211 / 0.153 ns) at ss / tt / ff | `clk` 5.402 / 3.093 / 2.122 ns (1.210 / 0.750 / 0.526 ns), `pclk` 1.420 / 0.850 / 0.601 ns (0.355 / 0.213 / 0.155 ns) at ss / tt / ff |
+| clock insertion delay at the registers, mean (skew) | not a limit | `clk` 5.263 / 3.015 / 2.071 ns (1.092 / 0.626 / 0.425 ns), `pclk` 1.357 / 0.810 / 0.573 ns (0.348 / 0.211 / 0.153 ns) at ss / tt / ff | `clk` 5.402 / 3.093 / 2.122 ns (1.210 / 0.750 / 0.526 ns), `pclk` 1.420 / 0.850 / 0.601 ns (0.355 / 0.213 / 0.155 ns) at ss / tt / ff |
 | slew, capacitance and fanout | Liberty and the SDC's 0.5 ns | no pin over at any corner (173 at ss_100C_1v60 before the repeater rounds); no pin over capacitance or fanout | no pin over at any corner (171 at ss_100C_1v60 before the repeater rounds); no pin over capacitance or fanout |
 | antennas | none | none | none |
 | DRC and LVS | clean | both clean (SRAMs as black boxes) | both clean (SRAMs as black boxes) |
@@ -154,11 +156,11 @@ corner, so every slack, power and IR figure is an estimate.
 | equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
 | scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains, 4,424 flip-flops (`make scan-shift` on the level's database) |
 | no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | none (the patched RTL, `make reset-xcheck RESET_DESIGN=build/bassoon_nvt_eco/design.json`) |
-| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: -0.011 ns on the decoder inputs on the flow's extraction, +0.005 ns at sign-off (the update costs 0.097 ns there; `make kit-cost`), **miss** | not applicable: the update is in |
+| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.213 ns on the decoder inputs on the flow's extraction, +0.210 ns at sign-off (the update costs 0.113 ns there and leaves +0.100 ns; `make kit-cost`), **miss** | not applicable: the update is in |
 
-Sources: the `bassoon_nvt` column is from `build/signoff/full_repeat3` on
-the final database of `make final` at commit `3f3dddd`
-(`runs/18_frozen_closure.rst`), with `make own-checks` on the same
+Sources: the `bassoon_nvt` column is from `build/signoff/full_margin` on
+the final database of `make final` at commit `b14fe8f`
+(`runs/19_edge_margin.rst`), with `make own-checks` on the same
 database for R7, S1, insertion delay, scan shift and utilization, and
 `make kit-cost` on the same database for the margin. The `bassoon_nvt_eco` column is from
 `build/signoff/full_eco_repeat` on the level's final database of `make
@@ -167,7 +169,7 @@ rounds ran on the frozen level's former final database, with the own
 checks run on that database and `make check-moved` and `make
 check-banned` from the same runs.
 
-Three mutants survive in the draws of `full_repeat3` and `full_eco_repeat`
+Three mutants survive in the draws of `full_margin` and `full_eco_repeat`
 (two more, on test inputs, are set aside by sign-off), the three registers
 below; the report's `late_seen` with `s7_valid` stuck at 1 as its
 condition, which both draws proved equivalent, survived in the draw of an
