@@ -137,8 +137,8 @@ sign-off's SPEF of each corner (``build/signoff/full_margin``), it is:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk``
-     - 4.93 to 6.89 ns
-     - 2.77 to 3.89 ns
+     - 4.92 to 6.89 ns
+     - 2.76 to 3.89 ns
      - 1.82 to 2.56 ns
    * - ``apb_pclk``
      - 1.23 to 1.59 ns

@@ -107,7 +107,10 @@ ECO_FANOUT_TREES=1``, 4 threads, 29 minutes;
 The round ran first as a trial in a separate checkout
 (``build/margin_trial2``) with the same scripts, settings, source database
 and thread count as the make rule; its outputs were copied under the make
-stage's names rather than run a second time. Sign-off ``--only
+stage's names rather than run a second time. That a run of the rule gives
+the same database rests on the router repeating a run exactly at a fixed
+thread count, which was not checked for this round; a clean build runs
+the rule itself. Sign-off ``--only
 slack,electrical,clocks`` on it (``build/signoff/trial_margin2``)::
 
     PASS  electrical   19 of 19 items passed
@@ -181,6 +184,22 @@ inputs +0.213 / +0.100 ns (cost 0.113 ns), ``llr_in_*`` +3.050 /
 frozen level were built again from this database with sign-off's SPEF
 (``make handoff-bassoon_nvt
 HANDOFF_PARASITICS_bassoon_nvt=build/signoff/full_margin/parasitics``).
+
+``signoff run signoff/bassoon_nvt.toml --release --out
+build/signoff/release_frozen_margin -j 6`` from a clean clone of commit
+``2443fb9`` (these records), with ``build`` linked to the same build folder
+(42 minutes)::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bassoon_nvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as ``full_margin``, whose rows in
+``runs/signoff.csv`` ``record`` compared.
 
 The ECO level's antenna routing
 -------------------------------

@@ -408,3 +408,12 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``19_edge_margin`` (d)
+     - 1
+     - frozen level final, ``signoff run --release`` from a clean clone of ``2443fb9`` (``release_frozen_margin``): ``SIGNOFF PASS``, 30 passed
+     - +0.210
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%

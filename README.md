@@ -30,7 +30,9 @@ eco-level` at commit `e4dd099`), with the project's `check-clocks` failing
 there on review case R7. Since then the frozen level has four more rounds,
 so `make eco-level` runs every ECO round again on the new final database
 and ends in a hoist round for R7; that rebuild is not finished or signed off
-at this commit. All three points are listed in `signoff/pending`.
+at this commit. The margin and the R7 miss are the rows `kit-cost` and
+`check-clocks` of `signoff/pending`, the second with where the rebuild
+stands.
 
 **Frozen level `bassoon_nvt`.** The block was built from synthesis to a
 routed GDS by the flow of commit `36debf0` (`runs/07_closure_pass.rst`).
@@ -56,10 +58,10 @@ over the slew, capacitance or fanout limits at any corner), `clocks`, DRC
 and LVS with the kit's decks among them. `make own-checks` on the same
 database passes scan shift, the four-state reset check, `check-clocks`
 (R7 `clk` +0.266 ns and `pclk` +0.272 ns at ss_100C_1v60, S1 least
-margin +0.249 ns, no clock pin over 0.5 ns) and utilization. The database before the last round
-signed off at `--release` too (`build/signoff/release_frozen_repeat3`,
-clean clone of commit `b3a3fec`, 30 checks passed, `record` among them); no
-`--release` run has been made on the present one.
+margin +0.249 ns, no clock pin over 0.5 ns) and utilization. `signoff
+run --release` on the same database (`build/signoff/release_frozen_margin`,
+clean clone of commit `2443fb9`) ends in `SIGNOFF PASS` with 30 checks
+passed, `record` among them.
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
 absorbed by ECO rounds on the frozen level's final database. The figures
@@ -115,7 +117,8 @@ ended in `SIGNOFF FAIL` with 29 checks passed and `electrical` failed; on
 that release's ECO database (`build/signoff/release_eco`, clean clone of
 commit `c0709fc`) in `SIGNOFF FAIL` with `slack`, `electrical` and `record`
 failed (`runs/14_electrical_rounds.rst`). Since then the frozen level has
-four more rounds and signs off (`build/signoff/full_margin`), and the ECO
+four more rounds and signs off, at `--release` too
+(`build/signoff/release_frozen_margin`), and the ECO
 level signed off on an earlier frozen database; both levels have not yet
 signed off from one commit, since the ECO level's rounds on the new frozen
 database are not finished, so no new release is named.
