@@ -29,7 +29,8 @@ set edge_margin [setting ECO_EDGE_MARGIN 0]
 # Such a round may first rebuild the fanout trees of the select nets on those paths
 # (flow/eco_fanout.tcl).
 set fanout_trees [expr {[setting ECO_FANOUT_TREES ""] ne ""}]
-if {$electrical || $clock_moves || $prune || $route_repeat || $clock_hoist ne "" || $fanout_trees} { source flow/eco_electrical.tcl }
+if {$electrical || $clock_moves || $prune || $route_repeat || $clock_hoist ne "" || $fanout_trees
+    || [setting ECO_STEP ""] ne ""} { source flow/eco_electrical.tcl }
 if {$fanout_trees} { source flow/eco_fanout.tcl }
 if {$path_sizing || $route_repeat} { source flow/eco_sizing.tcl }
 if {$route_repeat || $clock_hoist ne ""} { source flow/eco_repeat.tcl }
@@ -159,6 +160,20 @@ proc hold_cells {args} {
     foreach name $held { [[ord::get_db_block] findInst $name] setPlacementStatus PLACED }
 }
 
+# Disconnect and connect again the first pin of each named net, so that the incremental global
+# router takes the net up.
+proc touch_nets {names} {
+    set block [ord::get_db_block]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # Take the pins that the router reports without an access point.
 proc pins_without_access {log} {
     set file [open $log]
@@ -203,17 +218,25 @@ proc clear_pin_nets {pin {widen 1}} {
 # An antenna round's routing, and every routing of a session that takes up a stuck one, stops after
 # a fixed number of iterations. One antenna round held 4 shorts from iteration 16 to 43, up to 9
 # minutes an iteration, on the 11 diodes it had inserted; no antenna round that converged went past
-# iteration 11. The nets of the markers left are then cleared and routed again in a new session.
+# iteration 11. A round's main routing stops after a larger number: one kit round held a single
+# met1 short from iteration 21 to at least 53 (stubborn-tile iterations of 3 to 13 minutes), and
+# no main routing that converged went past iteration 26 (one held a single marker from iteration 7
+# to 25), none of the frozen level's past 19. The nets of the markers left are then cleared and
+# routed again in a new session.
 set stuck_iterations 14
+set main_iterations 28
 proc route_eco {label} {
     set log $::report_dir/${::eco_name}_$label.log
     set report $::report_dir/${::eco_name}_drc.rpt
-    set capped [expr {[string match antenna_* $label] || [file exists $::report_dir/${::eco_name}_stuck.txt]}]
-    set options [expr {$capped ? [list -droute_end_iter $::stuck_iterations] : {}}]
+    set iterations $::main_iterations
+    if {[string match antenna_* $label] || [file exists $::report_dir/${::eco_name}_stuck.txt]} {
+        set iterations $::stuck_iterations
+    }
+    set options [list -droute_end_iter $iterations]
     utl::teeFileBegin $log
     set failed [catch { detailed_route -output_drc $report -save_guide_updates -verbose 1 {*}$options } message]
     utl::teeFileEnd
-    if {!$failed && $capped} {
+    if {!$failed} {
         set nets [marker_nets $report]
         if {![llength $nets]} return
         incr ::attempt
@@ -224,7 +247,7 @@ proc route_eco {label} {
         close $file
         set cleared 0
         foreach name $nets { incr cleared [clear_net $name] }
-        puts "eco: $label left markers on [llength $nets] nets after $::stuck_iterations iterations, $cleared cleared"
+        puts "eco: $label left markers on [llength $nets] nets after $iterations iterations, $cleared cleared"
         if {!$cleared} { error "eco: nothing left to clear after $label" }
         step_done "stuck $label"
         resume_route
@@ -409,18 +432,28 @@ if {$resume} {
         set fanout_nets [changed_nets $frozen]
         step_done "fanout trees"
     }
+    # A round may take a step of its own here (ECO_STEP names a script under flow/), on the
+    # source's extraction and under the raised input delay. The nets that it changes are given to
+    # the router as the fanout trees' are.
+    set round_step [setting ECO_STEP ""]
+    if {$round_step ne ""} {
+        load_parasitics $source_spef
+        read_mode_constraints func
+        raise_edge_delays
+        source flow/$round_step
+        set step_nets [changed_nets $frozen]
+        step_done "step $round_step"
+    }
     global_route -start_incremental
     if {$fanout_trees} {
-        foreach name $fanout_nets {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} continue
-            set iterm [lindex [$net getITerms] 0]
-            if {$iterm eq ""} continue
-            $iterm disconnect
-            $iterm connect $net
-        }
+        touch_nets $fanout_nets
         set source_spef [estimate_changed $frozen $source_spef]
         puts "eco: [llength $fanout_nets] nets of the fanout trees given to the router"
+    }
+    if {$round_step ne ""} {
+        touch_nets $step_nets
+        set source_spef [estimate_changed $frozen $source_spef]
+        puts "eco: [llength $step_nets] nets of the step given to the router"
     }
 
     # swap the banned cells
