@@ -31,7 +31,7 @@ MODES := func shift
 STAGES := 2_floorplan 3_pdn 4_gpl 5_dpl
 
 .PHONY: all synth floorplan pdn place cts route eco final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
-    check-clocks check-utilization kit-cost own-checks signoff kit FORCE
+    check-clocks check-utilization kit-cost own-checks signoff kit eco-chains eco-checks FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -172,6 +172,15 @@ $(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELE
 MARGIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.35 ECO_FANOUT_TREES=1
 $(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl,4))
 
+# The repeater-chain round, a trial that make final does not stream: it rebuilds the buffer chains
+# on the worst decoder-input paths with the repeater count and size that give the best setup on
+# wires estimated from placement (flow/eco_chains.tcl) and repairs against the decoder inputs'
+# input delay raised by 0.45 ns. Its routed database kept +0.215 ns on those paths (make kit-cost)
+# but left 15 pins over the slew limit at sign-off (runs/20_chain_round.rst). make eco-chains.
+CHAIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.45 ECO_STEP=eco_chains.tcl
+$(eval $(call eco_round,9_eco_chains,9_eco_margin,$(CHAIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl flow/eco_chains.tcl,4))
+eco-chains: $(BUILD)/9_eco_chains.odb
+
 # the final stage writes these beside its database
 $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
 	@test -f $@ || { echo "$@ missing after the final stage"; exit 1; }
@@ -265,7 +274,14 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/1_synth.v eco-level 
 
 # continuous integration
 # The function checks and the flow through global placement share no files, so they run side by side.
-ci: ci-function ci-early ci-early-eco
+ci: ci-function ci-early ci-early-eco eco-checks
+
+# the ECO flow's own checks on their cases (tests/cases/eco_checks.tcl): the banned-cell swap
+# groups, the router messages that flow/eco.tcl reads and the placement check's padding report
+eco-checks:
+	@mkdir -p build
+	$(OPENROAD) tests/cases/eco_checks.tcl 2>&1 | { grep -E '^eco_checks: |ERROR|Error' || true; }; \
+	    test "$${PIPESTATUS[0]}" = 0
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 6

@@ -439,7 +439,13 @@ round takes these steps in order:
 8. Detailed routing of the changed nets. When the router stops on a pin
    without an access point (DRT-1231, met on an untouched reset pin), the
    stage clears that net and routes again in a new session from its
-   checkpoint. Up to two antenna rounds follow, then fill, the supply
+   checkpoint. The main routing stops after 28 iterations and an antenna
+   round's after 14; markers left then have their nets cleared and routed
+   again in a new session (14 iterations), up to six sessions. One kit round
+   held a single met1 short from iteration 21 to at least 53, at 3 to 13
+   minutes a stubborn-tile iteration; with the cap its routing left 2 nets
+   with markers after 28 iterations, and the next session routed them clean
+   (``runs/20_chain_round.rst``). Up to two antenna rounds follow, then fill, the supply
    connections, the legality, antenna and DRC counts, the extraction, and the
    timing reports.
 
@@ -844,6 +850,28 @@ decoder inputs now keep more than the update costs them, but not the
 0.27 ns set here: 0.057 ns short, on ``est_data`` paths of 1.46 mm, the
 select tree under ``llr_out_ready`` and its skid path to ``llr_in_ready``
 (``runs/19_edge_margin.rst``, ``signoff/pending``).
+
+A third round aimed at the ``est_data`` paths, whose nine buffers over
+1.46 mm (several side by side, a few fF apart) cost 3.0 ns: the trial round
+``9_eco_chains`` (``make eco-chains``, ``flow/eco_chains.tcl``; not
+streamed) takes such a chain apart and puts in its place the count and size
+of repeaters that give the sink the best setup on wires estimated from
+placement, then repairs against the decoder inputs' input delay raised by
+0.45 ns. It rebuilt four chains (three ``est_data`` chains of 8 or 9
+buffers into one ``buf_12`` each). The ``est_data`` paths left the worst
+list, but ``make kit-cost`` on its database reads +0.215 / +0.134 ns from
+the decoder inputs (cost 0.081 ns), now on the paths from ``llr_out_ready``
+to ``u_scale.llr_in_ready`` and the ``llr_out_data`` load enables, which
+neither it nor the repair improved; sign-off read setup +0.242 ns and 15 pins
+over the 0.5 ns slew limit at ss_100C_1v60 (0.65 ns at
+``u_update.est_data_q[13]``), since the routed 730 um halves are slower than
+their placement estimate. It is not taken (``runs/20_chain_round.rst``).
+Three rounds have aimed at this margin; the best taken figure stays
++0.213 ns, and the row ``kit-cost`` of ``signoff/pending`` keeps it with
+what limits it: the 1.1 mm from the ``llr_out_ready`` pin to the
+``u_scale`` registers through a gate, three buffers with side branches and the
+select tree (1.7 ns before the tree), the ``a221o_1`` enable gate of each
+register (0.52 ns), and 0.55 ns of sign-off's 5% derate on the clock tree.
 
 Rounds of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -174,6 +174,26 @@ proc touch_nets {names} {
     }
 }
 
+# The cells that the placement check reports against the padding rules, from its report file.
+proc padding_failures {report} {
+    file delete -force $report
+    catch {check_placement -report_file_name $report}
+    if {![file exists $report]} { return {} }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    # the padding category runs to the next category of the report, or to its end
+    if {![regexp {"Padding_failures"(.*)$} $text -> section]} { return {} }
+    regsub {"[A-Za-z_]+_failures".*$} $section "" section
+    set names {}
+    foreach {-> name} [regexp -all -inline {"type":\s*"inst",\s*"name":\s*"([^"]+)"} $section] {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} { error "eco: no cell $name of the padding report" }
+        lappend names $name
+    }
+    if {![llength $names]} { error "eco: a padding section without cells in $report" }
+    lsort -unique $names
+}
+
 # Take the pins that the router reports without an access point.
 proc pins_without_access {log} {
     set file [open $log]
@@ -358,6 +378,10 @@ set ::clock_tree_built 1
 set_layer_parasitics
 set_stage_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# The tie cells keep a site free on each side in every session, the resumed ones too: the antenna
+# repair places its diodes under this padding, and one diode that the source's antenna repair put
+# against a conb_1 before the padding was set failed the final placement check (DPL-0033).
+set_placement_padding -masters $tie_cell -left 1 -right 1
 if {$kit_update ne ""} {
     foreach pattern $banned {
         set cells [get_lib_cells -quiet */$pattern]
@@ -582,7 +606,6 @@ if {$resume} {
         puts "eco: [llength $register_families] register families kept at their size"
 
         # repair each mode under its own SDC
-        set_placement_padding -masters $tie_cell -left 1 -right 1
         foreach mode {shift func} {
             read_mode_constraints $mode
             if {$electrical} {
@@ -611,13 +634,18 @@ if {$resume} {
         step_done "delay cells on setup-short paths"
     }
 
-    # Legalize the new and resized cells around the others.
+    # Legalize the new and resized cells around the others, and the cells that fail the tie cells'
+    # padding: a kit round whose routing was taken up in a new session had checked its placement
+    # there without the padding, and left a conb_1 against an antenna diode.
     foreach name $locked {
         set inst [$block findInst $name]
         if {$inst ne "NULL" && [lindex [dict get $frozen $name] 0] ne [[$inst getMaster] getName]} {
             $inst setPlacementStatus PLACED
         }
     }
+    set padded [padding_failures $report_dir/${eco_name}_padding.json]
+    foreach name $padded { [$block findInst $name] setPlacementStatus PLACED }
+    if {[llength $padded]} { puts "eco: [llength $padded] cells that fail the padding legalized again: $padded" }
     detailed_placement
     set still 0
     foreach name $locked {

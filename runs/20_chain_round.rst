@@ -44,10 +44,52 @@ the changed script, with ``make final`` then doing nothing.
     eco: 0 DRC markers, 1 antenna violations
     eco: after, func: setup -0.079 ns (tns -0.152), hold -0.007 ns (tns -0.007), 532 slew and 0 capacitance misses, ...
 
-The second session routed the two cleared nets clean; the kit round's
+The two nets were ``net13113`` (a reset net of ``u_bridge``) and
+``net18743``, one met1 short at (1589.00-1589.14, 1960.88-1961.02) um, 0.6 um
+east and 0.5 um north of the north-east corner of
+``g_512x32[1].u_stats.u_macro`` (905.28-1588.38 by 1543.86-1960.40 um,
+read from the kit round's database in a scratch session). The three met2
+shorts that stopped the timing round on the former frozen final database
+(``runs/19_edge_margin.rst``) lay within 2 um of the same corner; what the
+router meets there was not read further. The second session routed the two cleared nets clean; the kit round's
 database is written, and its misses are the later rounds' work, as before.
-The rounds after it are running at this commit (see the end of this
-record).
+
+The first timing round (``9_eco_timing``, 10 threads) on it then routed
+and took its antenna rounds, and stopped at its last placement check::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     _80803_
+    [ERROR DPL-0033] detailed placement checks failed.
+
+``_80803_`` is a ``conb_1`` tie cell, which keeps a free site on each side
+(``set_placement_padding``), and the antenna diode ``ANTENNA_4379`` stood
+against it. A scratch session found the same failure on the kit round's
+database as written: the kit round's antenna rounds ran in the session that
+took up its stuck routing, and that session, which skips the repair, had
+never set the padding, so its own check passed. A second scratch session
+placed one diode with ``repair_antennas`` at the same site with and
+without the padding set, so the antenna repair does not keep it.
+``flow/eco.tcl`` now sets the padding at the start of every session, and the
+round's legalization step also frees the cells that the placement check
+reports against the padding (``padding_failures``, which reads the check's
+report; ``make eco-checks`` runs it on the round's report and on two bad
+reports, which must fail) so that the legalizer moves them and their nets
+are routed again. Not run yet: the timing round has to run again from the
+kit round's database; a diode that a later antenna round puts against a tie
+cell would still stop a round at the same check. The frozen level's rounds
+were not run again for this change: their stamps were renewed, resting on
+their databases having passed the same check with the padding set in the
+sessions that wrote them (not checked again on each database here).
+
+Sign-off of the frozen level at the records' commit: ``signoff run
+signoff/bassoon_nvt.toml --release --out
+build/signoff/release_frozen_chains -j 5`` from a clean clone of commit
+``7028d0a`` with ``build`` linked to the same build folder, on the final
+database of ``make final`` (streaming ``9_eco_margin``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=132.32 period_ns=13.333 setup_slack_ns=0.20975 hold_slack_ns=0.050506 ...
+    SIGNOFF PASS bassoon_nvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The chains on the ``est_data`` paths
 ------------------------------------

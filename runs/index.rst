@@ -417,3 +417,30 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``20_chain_round`` (a)
+     - 1
+     - ECO level kit round ``9_eco`` on the frozen final of ``b14fe8f``, main routing capped at 28 iterations (2 nets cleared, routed clean in the next session); flow's nominal extraction
+     - -0.079
+     - -0.152
+     - -0.007
+     - 0
+     - 0 markers, 1 antenna net
+     - 51%
+   * - ``20_chain_round`` (b)
+     - 1
+     - repeater-chain trial ``9_eco_chains`` (``flow/eco_chains.tcl``, raise 0.45 ns) on ``9_eco_margin``; sign-off trial: slack and clocks pass, electrical fails (15 slew pins at ss_100C_1v60); ``make kit-cost`` decoder inputs +0.215 ns; not taken
+     - +0.242
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``20_chain_round`` (c)
+     - 1
+     - frozen level final, ``signoff run --release`` from a clean clone of ``7028d0a`` (``release_frozen_chains``): ``SIGNOFF PASS``, 30 passed
+     - +0.210
+     - 0
+     - +0.051
+     - 0
+     - 0 markers, 0 antenna nets
+     - 51%

@@ -59,8 +59,33 @@ expect "other router message" fail {
     if {![llength $pins]} { error "no pin read" }
 }
 
-# a layout with two banned cells must fail the check after the ECO
+# a layout of five cells, two of them banned
 read_def $cases/eco_banned.def
+
+# the cells that fail the padding, from the placement check's report: the report of one ECO round
+# (eco_padding.json, written by check_placement in an ECO-level timing round, with the cell's name
+# changed to one of eco_banned.def), a padding section without a cell, and one that names a cell
+# the design does not have. The placement check is stood in for by a copy of the case's report.
+if {![regexp {\nproc padding_failures .*?\n\}\n} $source procedure]} { error "eco_checks: no padding_failures in flow/eco.tcl" }
+eval $procedure
+proc padding_case {case} {
+    rename ::check_placement ::check_placement_kept
+    proc ::check_placement {args} "file copy -force [list $case] \[lindex \$args end\]"
+    set failed [catch { padding_failures build/eco_checks_padding.json } result]
+    rename ::check_placement {}
+    rename ::check_placement_kept ::check_placement
+    if {$failed} { error $result }
+    return $result
+}
+file mkdir build
+expect "padding report of a round" pass {
+    set names [padding_case tests/cases/eco_padding.json]
+    if {$names ne {banned_gate}} { error "read $names" }
+}
+expect "padding section without a cell" fail { padding_case tests/cases/eco_padding_no_cell.json }
+expect "padding report naming no cell of the design" fail { padding_case tests/cases/eco_padding_unknown.json }
+
+# the layout's two banned cells must fail the check after the ECO
 expect "banned cells in eco_banned.def" fail {
     set found [banned_instances $banned]
     if {[llength $found]} { error "[llength $found] banned cells: [join $found {, }]" }

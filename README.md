@@ -23,8 +23,8 @@ The frozen level `bassoon_nvt` signs off: `signoff run --record` gives
 `SIGNOFF PASS` on its final database (`build/signoff/full_margin`, `make
 final` at commit `b14fe8f`), and `make own-checks` passes on it. Its
 margin for the kit update on the decoder input paths is +0.213 ns against
-the 0.27 ns of `doc/plan.rst`, still short (`make kit-cost`; the table
-below). The ECO level `bassoon_nvt_eco` signed off on its rounds over an
+the 0.27 ns of `doc/plan.rst`, short after three rounds aimed at it (`make
+kit-cost`; the table below, `runs/20_chain_round.rst`). The ECO level `bassoon_nvt_eco` signed off on its rounds over an
 earlier frozen final database (`build/signoff/full_eco_repeat`, `make
 eco-level` at commit `e4dd099`), with the project's `check-clocks` failing
 there on review case R7. Since then the frozen level has four more rounds,
@@ -50,8 +50,11 @@ slew limit at ss_100C_1v60 from 173 to 30, 1 and 0. A last round rebuilt
 the fanout trees of the select nets under `llr_out_ready` and repaired
 against a raised input delay on the decoder inputs, for the kit update's
 margin there (`flow/eco_fanout.tcl`, `runs/19_edge_margin.rst`); it took
-setup from +0.005 to +0.210 ns. `make eco` and `make final` give the final
-database. `signoff run --record` on it (`build/signoff/full_margin`) ends
+setup from +0.005 to +0.210 ns. A third such round, which rebuilt the
+buffer chains of the `est_data` paths (`make eco-chains`,
+`flow/eco_chains.tcl`), kept +0.215 ns but left 15 pins over the slew
+limit and is not taken (`runs/20_chain_round.rst`). `make eco` and `make
+final` give the final database. `signoff run --record` on it (`build/signoff/full_margin`) ends
 in `SIGNOFF PASS`: all 29 checks that apply pass, `slack` (setup +0.210 ns
 at ss_100C_1v60, hold +0.051 ns at ff_n40C_1v95), `electrical` (no pin
 over the slew, capacitance or fanout limits at any corner), `clocks`, DRC
@@ -60,7 +63,8 @@ database passes scan shift, the four-state reset check, `check-clocks`
 (R7 `clk` +0.266 ns and `pclk` +0.272 ns at ss_100C_1v60, S1 least
 margin +0.249 ns, no clock pin over 0.5 ns) and utilization. `signoff
 run --release` on the same database (`build/signoff/release_frozen_margin`,
-clean clone of commit `2443fb9`) ends in `SIGNOFF PASS` with 30 checks
+clean clone of commit `2443fb9`, and `build/signoff/release_frozen_chains`,
+clean clone of commit `7028d0a`) ends in `SIGNOFF PASS` with 30 checks
 passed, `record` among them.
 
 **ECO level `bassoon_nvt_eco` (late kit update).** The late kit update is
@@ -105,8 +109,15 @@ when it has run and signed off. On the frozen database before the last
 round its kit round ran (a sign-off trial read setup -0.297 ns and 510 pins
 over the slew limit at ss_100C_1v60) and its first timing round stopped on
 3 shorts at the corner of an SRAM macro that rerouting the nets did not
-clear (`runs/19_edge_margin.rst`); it has started again on the present
-frozen database.
+clear (`runs/19_edge_margin.rst`). On the present frozen database the
+kit round has run: its main detailed routing, now stopped after 28
+iterations with the nets of the markers left routed again in a new
+session, left 2 nets after 28 iterations that the next session routed
+clean (`runs/20_chain_round.rst`). The first timing round then stopped at
+its last placement check on a tie cell's padding that the kit round had
+broken unseen; `flow/eco.tcl` now sets the padding in every session and
+legalizes such cells again, and the timing round and the rounds after it
+have not run again at this commit.
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
@@ -159,7 +170,7 @@ corner, so every slack, power and IR figure is an estimate.
 | equivalence, RTL match, structure, crossings | proved or listed | all pass | all pass |
 | scan shift through every chain | every chain | 8 of 8 chains, 4,424 flip-flops, final netlist (`make scan-shift`) | 8 of 8 chains, 4,424 flip-flops (`make scan-shift` on the level's database) |
 | no unknown control output after reset (four-state) | none | none (`make reset-xcheck`) | none (the patched RTL, `make reset-xcheck RESET_DESIGN=build/bassoon_nvt_eco/design.json`) |
-| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.213 ns on the decoder inputs on the flow's extraction, +0.210 ns at sign-off (the update costs 0.113 ns there and leaves +0.100 ns; `make kit-cost`), **miss** | not applicable: the update is in |
+| margin kept for the kit update on the edge paths | 0.27 ns (`doc/plan.rst`, "Margin for the update") | not met: +0.213 ns on the decoder inputs on the flow's extraction, +0.210 ns at sign-off (the update costs 0.113 ns there and leaves +0.100 ns; `make kit-cost`); three rounds aimed at it, the third (+0.215 ns, 15 slew pins over) not taken, `runs/20_chain_round.rst`, **miss** | not applicable: the update is in |
 
 Sources: the `bassoon_nvt` column is from `build/signoff/full_margin` on
 the final database of `make final` at commit `b14fe8f`
@@ -209,7 +220,7 @@ into the repository; run-time copies of views go under `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan check, and the ECO level's early sign-off on its synthesized netlist |
+| `make ci` | the test command: `signoff run` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan check, the ECO level's early sign-off on its synthesized netlist, and `make eco-checks` (the ECO flow's own checks on their cases, `tests/cases/eco_checks.tcl`) |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each from the checkpoint of the one before; a stage reruns when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist (Icarus, kit cell models) and checks each chain's length; `ODB=build/bassoon_nvt/5_dpl.odb` takes the placed one |
@@ -220,6 +231,7 @@ into the repository; run-time copies of views go under `build/`.
 | `make kit-update` | writes the late kit update's views into `build/kit_update/` (Liberty without the banned cells, raised wire capacitance in the layer RC, technology LEF and extraction rules); `make kit-update-cases` runs its bad inputs |
 | `make eco-rtl`, `make eco-synth` | the ECO level's sources (the RTL with `eco/*.patch` applied to a copy) and their synthesis with the updated Liberty |
 | `make check-banned`, `make check-moved` | no banned cell in the ECO level's netlist; at least 90% of standard cells at their frozen locations |
+| `make eco-chains` | a trial round on the frozen level's edge-margin round that make final does not stream: rebuilds the buffer chains of the worst decoder-input paths (`flow/eco_chains.tcl`) and repairs against a raised input delay (`runs/20_chain_round.rst`) |
 | `make kit-cost` | setup slack of the edge paths of a routed database with the installed and the raised extraction rules |
 | `make eco` | the first five ECO rounds on the routed database (`flow/eco.tcl`): repair with useful skew (`flow/eco_skew.tcl`), the move of the far `pclk` splits, the same repair again, and two rounds that rebuild the nets over the slew and capacitance limits (`flow/eco_electrical.tcl`); `make final` runs three repeater rounds after them (`flow/eco_repeat.tcl`) and streams the third |
 | `make eco-level` | the kit update's ECO on the frozen level's final database (the kit round, two timing rounds, a sizing round, `flow/eco_sizing.tcl`, five repeater rounds, `flow/eco_repeat.tcl`, and a hoist round, `flow/eco_hoist.tcl`) and its final views, in `build/bassoon_nvt_eco/` |
