@@ -278,7 +278,7 @@ ci: ci-function ci-early ci-early-eco eco-checks
 
 # the ECO flow's own checks on their cases (tests/cases/eco_checks.tcl): the banned-cell swap
 # groups, the router messages that flow/eco.tcl reads and the placement check's padding report
-eco-checks:
+eco-checks: $(KIT_VIEWS)
 	@mkdir -p build
 	$(OPENROAD) tests/cases/eco_checks.tcl 2>&1 | { grep -E '^eco_checks: |ERROR|Error' || true; }; \
 	    test "$${PIPESTATUS[0]}" = 0
