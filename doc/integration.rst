@@ -405,8 +405,8 @@ Resets
      - 2 ``clk`` periods (26.7 ns)
      - The block writes its stats and class memories for 950 cycles and
        then raises ``eq_ready`` and ``llr_in_ready``. An APB transfer that
-       starts within 12 ``pclk`` cycles of the release ends with
-       ``apb_pslverr``.
+       starts within 12 ``pclk`` cycles of the release may end with
+       ``apb_pslverr``, and then has no effect.
    * - ``apb_presetn``
      - pclk
      - 4 ``pclk`` periods (80 ns)

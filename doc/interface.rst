@@ -99,7 +99,7 @@ comes from a flip-flop, except ``llr_out_ready`` (see `Scaling path`_).
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``. It may stop between transfers. After a core reset made while it was stopped, the 12-cycle window under Resets counts from its first edge.
    * - north
      - ``apb_presetn``
      - in
@@ -438,7 +438,8 @@ earlier, so an estimate 8 cycles ahead of the LLR pair of the same bins
 always reaches it. The estimate-to-class-write latency is 8 cycles.
 
 If the impulse decision of the pair's symbol is not ready at edge E+6, the
-pair is handled as if the symbol were flagged, the ``LATE`` counter counts it
+pair is handled as if the symbol were flagged, except that its unchanged
+variance counts in ``M``. The ``LATE`` counter counts it
 and the symbol's report has bit 14 set.
 
 The report of a symbol appears with ``rpt_valid`` high for one cycle after
@@ -467,7 +468,9 @@ cycle, independently of ``llr_out_valid``.
 With ``llr_out_ready`` held high and LLR pairs offered back to back, the path
 accepts and delivers one pair per cycle. The latency from the capture edge
 to the edge at which ``llr_out_valid`` first shows the pair is 6 cycles when
-the path is not stalled. While ``llr_out_ready`` is low, up to three pairs
+the path is not stalled and no word from an earlier stall waits behind the
+output register. Each such word adds one cycle until a gap in the LLR stream
+lets it out. While ``llr_out_ready`` is low, up to three pairs
 wait at the east edge, after which ``llr_in_ready`` falls.
 
 ``apb_pready`` is high only in the cycle that ends a transfer, and
@@ -538,13 +541,13 @@ one to capture the word beside it, one to select it and one to return it.
      - ``Ai``
    * - 0x01C
      - ``DISCARDED``
-     - RO, write clears
+     - RO, write clears; a count in the same core cycle is kept
      - 15:0
      - 0
      - estimate pairs discarded during initialisation, saturating at 65,535
    * - 0x020
      - ``LATE``
-     - RO, write clears
+     - RO, write clears; a count in the same core cycle is kept
      - 15:0
      - 0
      - estimate pairs handled as flagged because their impulse decision was late, saturating
@@ -572,7 +575,7 @@ path when it captures pair 0 of a symbol, so a write takes effect from the
 next symbol that starts after the write has completed. ``IMP_THR`` and
 ``IMP_SHIFT`` are read when the symbol's last equalized pair is captured. A ``FACTOR`` write is used by
 every LLR pair captured after the transfer has completed; a pair captured
-while the transfer is in progress may be scaled with the old or the new
+before the transfer has completed may be scaled with the old or the new
 value.
 
 Each ``MEM_DATA`` transfer is one memory access. The word is ``{Q, I}`` in
@@ -632,11 +635,11 @@ Where requests meet
    * - equalized pair written and estimate of the same pair read in one cycle
      - the estimate sees the new pair (capture at the same edge counts as earlier)
    * - equalized pair that would overwrite a pair whose estimate is not yet captured
-     - ``eq_ready`` stays low until the estimate is captured
+     - ``eq_ready`` stays low until the estimate is captured at edge E, and is registered high at edge E+1
    * - class write by the update path and LLR read of the same bin in one cycle
      - the LLR pair uses the new class word
    * - estimates during core reset or initialisation
-     - discarded and counted in ``DISCARDED``; the pair counter stays at 0
+     - Estimates during core reset (``rst_n`` low and the first two ``clk`` edges after it rises) are discarded and not counted. Estimates during initialisation are discarded and counted in ``DISCARDED``, and the pair counter stays at 0.
    * - estimate of a pair captured before its equalized pair
      - unsupported; the history read returns the previous symbol's word, and an estimate more than 2 edges ahead can hold ``eq_ready`` low until a core reset
    * - impulse decision not ready at E+6
@@ -661,7 +664,7 @@ their own clock domain.
      - effect
    * - ``rst_n`` alone
      - 2 ``clk`` periods
-     - Core registers go to their reset values, every stream port is not ready, and ``llr_out_valid`` and ``rpt_valid`` fall. After release the block initialises the stats and class memories (950 cycles) and then accepts pairs again, starting at pair 0 of a symbol. The history keeps its contents, except that a word being written when the reset asserted may be lost. An APB transfer that is in progress when ``rst_n`` asserts, or that starts while it is low or within 12 ``pclk`` cycles after its release, ends with ``apb_pslverr`` high and no effect on registers, unless the core had already completed it; a memory write that had already reached the macro may have taken place. Transfers that start later complete normally, and none is ever carried out twice.
+     - Core registers go to their reset values, every stream port is not ready, and ``llr_out_valid`` and ``rpt_valid`` fall. After release the block initialises the stats and class memories (950 cycles) and then accepts pairs again, starting at pair 0 of a symbol. The history keeps its contents, except that a word being written when the reset asserted may be lost. An APB transfer that is in progress when ``rst_n`` asserts, or that starts while it is low, ends with ``apb_pslverr`` high and no effect on registers, unless the core had already completed it. One that starts within 12 ``pclk`` cycles after the release either ends that way or completes normally. A memory write that had already reached the macro may have taken place. Transfers that start later complete normally, and none is ever carried out twice.
    * - ``apb_presetn`` alone
      - 4 ``pclk`` periods
      - The APB side goes idle with ``apb_pready`` and ``apb_pslverr`` low. A transfer in progress is abandoned; if its request had reached the core, the core completes the access. The datapath is not affected. The minimum length lets the core see the request fall and drop its acknowledge.
@@ -671,7 +674,8 @@ their own clock domain.
 
 A transfer that starts in the first ``pclk`` cycle after ``apb_presetn`` is
 released completes normally if the core is running. ``apb_prdata`` changes
-only when a transfer completes without error. No stream port accepts a
+only when a transfer completes without error, and ``apb_presetn`` clears it
+to 0. No stream port accepts a
 transfer while the logic behind it is in reset or initialising.
 
 Test mode
