@@ -10,6 +10,8 @@ REPORTS := $(BUILD)/reports
 TAPS ?= 1
 THREADS ?= 8
 export TAPS THREADS
+# The ECO rounds of both levels run with one thread count, pinned so that a round repeats exactly.
+ROUND_THREADS := 10
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export QT_QPA_PLATFORM := offscreen
@@ -132,24 +134,23 @@ ELECTRICAL_INPUTS := flow/eco.tcl flow/eco_electrical.tcl flow/spef_drop.py $(SE
 
 # The first round repairs what routing left, with useful skew, and repairs each corner on its own
 # RC corner's extraction.
-$(eval $(call eco_round,9_eco,8_drt,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),$(THREADS)))
+$(eval $(call eco_round,9_eco,8_drt,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),$(ROUND_THREADS)))
 
 # A second round on the first round's database hangs the pclk splits that sit far from their
 # drivers on nearer drivers of the same tree level (review case R7).
-$(eval $(call eco_round,9_eco_clock,9_eco,ECO_CLOCK_MOVES=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(THREADS)))
+$(eval $(call eco_round,9_eco_clock,9_eco,ECO_CLOCK_MOVES=1 ECO_CORNER_RC=1,$(ELECTRICAL_INPUTS),$(ROUND_THREADS)))
 
 # A third round repeats the first round's steps on the pclk round's database, for the setup that
-# the moves took (runs/12_electrical_round.rst). Its thread count is pinned at 6, the count of the
-# run that made it.
-$(eval $(call eco_round,9_eco_timing,9_eco_clock,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),6))
+# the moves took (runs/12_electrical_round.rst).
+$(eval $(call eco_round,9_eco_timing,9_eco_clock,ECO_SKEW=1 ECO_CORNER_RC=1,$(ECO_ROUND_INPUTS),$(ROUND_THREADS)))
 
 # Two electrical rounds on the timing round's database rebuild the nets that the antenna rounds and
 # detours left over the slew and capacitance limits, with repair_design at the limits themselves
 # (runs/14_electrical_rounds.rst). The second feeds the group buffers of nets that still missed
 # by a chain of repeaters from their driver.
 ELECTRICAL_SETTINGS := ECO_ELECTRICAL=1 ECO_CORNER_RC=1 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0
-$(eval $(call eco_round,9_eco_electrical,9_eco_timing,$(ELECTRICAL_SETTINGS),$(ELECTRICAL_INPUTS),7))
-$(eval $(call eco_round,9_eco_slew,9_eco_electrical,$(ELECTRICAL_SETTINGS) ECO_SLEW_REACH=250,$(ELECTRICAL_INPUTS),7))
+$(eval $(call eco_round,9_eco_electrical,9_eco_timing,$(ELECTRICAL_SETTINGS),$(ELECTRICAL_INPUTS),$(ROUND_THREADS)))
+$(eval $(call eco_round,9_eco_slew,9_eco_electrical,$(ELECTRICAL_SETTINGS) ECO_SLEW_REACH=250,$(ELECTRICAL_INPUTS),$(ROUND_THREADS)))
 
 # Repeater rounds on the second electrical round's database put repeaters at equal shares of the
 # routed resistance of the nets still over the slew limit (flow/eco_repeat.tcl,
@@ -157,20 +158,20 @@ $(eval $(call eco_round,9_eco_slew,9_eco_electrical,$(ELECTRICAL_SETTINGS) ECO_S
 # the ECO level's second repeater round.
 REPEAT_SETTINGS := ECO_ROUTE_REPEAT=1 ECO_CORNER_RC=1 ECO_REPEAT_LIMIT=0.5 ECO_REPEAT_CLOCKS=1 \
     ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_UPSIZE=1
-$(eval $(call eco_round,9_eco_repeat,9_eco_slew,$(REPEAT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
+$(eval $(call eco_round,9_eco_repeat,9_eco_slew,$(REPEAT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,$(ROUND_THREADS)))
 # A second repeater round takes what the first left, with the settings of the ECO level's fourth.
 REPEAT_FIT_SETTINGS := ECO_ROUTE_REPEAT=1 ECO_CORNER_RC=1 ECO_REPEAT_LIMIT=0.499 ECO_REPEAT_CLOCKS=1 \
     ECO_REPEAT_CELL=sky130_fd_sc_hd__buf_16 ECO_REPEAT_CLOCK_CELL=sky130_fd_sc_hd__clkbuf_16 ECO_REPEAT_FIT=1
-$(eval $(call eco_round,9_eco_repeat2,9_eco_repeat,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
+$(eval $(call eco_round,9_eco_repeat2,9_eco_repeat,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,$(ROUND_THREADS)))
 # A third repeater round, with the second's settings, takes the pin that the second left.
-$(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,7))
+$(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl,$(ROUND_THREADS)))
 
 # The edge-margin round keeps the setup margin that doc/plan.rst ("Margin for the update") sets on
 # the paths from the decoder inputs for the kit update's cost: it rebuilds the fanout trees of the
 # select nets under llr_out_ready (flow/eco_fanout.tcl) and repairs against the decoder inputs' input
 # delay raised by 0.35 ns (runs/19_edge_margin.rst). make final streams it (FROZEN_FINAL).
 MARGIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.35 ECO_FANOUT_TREES=1
-$(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl,4))
+$(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl,$(ROUND_THREADS)))
 
 # The repeater-chain round, a trial that make final does not stream: it rebuilds the buffer chains
 # on the worst decoder-input paths with the repeater count and size that give the best setup on
@@ -178,7 +179,7 @@ $(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUN
 # input delay raised by 0.45 ns. Its routed database kept +0.215 ns on those paths (make kit-cost)
 # but left 15 pins over the slew limit at sign-off (runs/20_chain_round.rst). make eco-chains.
 CHAIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.45 ECO_STEP=eco_chains.tcl
-$(eval $(call eco_round,9_eco_chains,9_eco_margin,$(CHAIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl flow/eco_chains.tcl,4))
+$(eval $(call eco_round,9_eco_chains,9_eco_margin,$(CHAIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl flow/eco_chains.tcl,$(ROUND_THREADS)))
 eco-chains: $(BUILD)/9_eco_chains.odb
 
 # the final stage writes these beside its database

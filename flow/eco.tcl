@@ -194,6 +194,41 @@ proc padding_failures {report} {
     lsort -unique $names
 }
 
+# Repair antennas with every placed cell held, then place again the diodes that stand within the
+# padding of a tie cell. repair_antennas ignores the padding, and the final placement check would
+# stop the round on such a diode. The check names only the tie cell, so its row is searched.
+proc repair_antennas_padded {} {
+    hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set reach [$site getWidth]
+    set diodes {}
+    foreach name [padding_failures $::report_dir/${::eco_name}_diode_padding.json] {
+        set box [[$block findInst $name] getBBox]
+        set x0 [expr {[$box xMin] - $reach}]
+        set x1 [expr {[$box xMax] + $reach}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+            set other [$inst getBBox]
+            if {[$other yMin] == [$box yMin] && [$other xMin] < $x1 && [$other xMax] > $x0} {
+                lappend diodes [$inst getName]
+            }
+        }
+    }
+    if {![llength $diodes]} return
+    set diodes [lsort -unique $diodes]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $diodes} {
+            $inst setPlacementStatus LOCKED
+            lappend held [$inst getName]
+        }
+    }
+    detailed_placement
+    foreach name $held { [$block findInst $name] setPlacementStatus PLACED }
+    puts "eco: [llength $diodes] diodes beside tie cells placed again: $diodes"
+}
+
 # Take the pins that the router reports without an access point.
 proc pins_without_access {log} {
     set file [open $log]
@@ -422,7 +457,7 @@ if {$resume} {
     # route of their own.
     set antennas [check_antennas]
     if {$antennas} {
-        hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+        repair_antennas_padded
         step_done "antenna repair on $antennas source nets"
     }
 
@@ -743,7 +778,7 @@ step_done "detailed routing"
 if {$electrical || $clock_moves} { write_checkpoint ${eco_name}_drt }
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
     puts "eco: antenna repair round $round"
-    hold_cells repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    repair_antennas_padded
     route_eco antenna_$round
     step_done "antenna round $round"
 }

@@ -159,12 +159,12 @@ ECO_LEVEL_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1 EC
 $(ECO_STAMPS)/9_eco.sha: $(BUILD)/6_final.odb $(KIT_UPDATE_VIEWS) FORCE
 	$(call stamp,$(BUILD)/6_final.odb flow/eco.tcl flow/eco_swap.tcl flow/eco_skew.tcl flow/eco_electrical.tcl flow/spef_drop.py \
 	    flow/clock_drivers.tcl flow/clock_chains.tcl flow/stage_timing.tcl $(SESSION) $(CONSTRAINTS) $(KIT_VIEWS) $(KIT_UPDATE_VIEWS),\
-	    THREADS=$(THREADS) $(ECO_LEVEL_SETTINGS))
+	    THREADS=$(ROUND_THREADS) $(ECO_LEVEL_SETTINGS))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_STAMPS)/9_eco.sha
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@rm -f $(ECO_BUILD)/reports/9_eco_no_access.txt
-	BUILD_DIR=$(ECO_BUILD) $(ECO_LEVEL_SETTINGS) $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
+	THREADS=$(ROUND_THREADS) BUILD_DIR=$(ECO_BUILD) $(ECO_LEVEL_SETTINGS) $(KIT_UPDATE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/logs/9_eco.log | { $(ECO_FILTER); }
 
 # Later rounds of the ECO level read its own databases and share one rule:
@@ -187,9 +187,8 @@ endef
 # Two timing rounds follow the kit round, each with the kit round's useful skew and repair at each
 # corner's RC extraction under the updated views, without the electrical steps
 # (runs/15_eco_timing_rounds.rst): the routed kit round missed setup by 0.285 ns on an input path
-# through its own repeaters. The rounds after the kit round run with ECO_ROUND_THREADS, pinned at
-# 10, the count of the runs that made them.
-ECO_ROUND_THREADS := 10
+# through its own repeaters. Every round runs with the frozen level's ROUND_THREADS.
+ECO_ROUND_THREADS := $(ROUND_THREADS)
 ECO_TIMING_SETTINGS := ECO_KIT_UPDATE=$(KIT_UPDATE) ECO_SKEW=1 ECO_CORNER_RC=1
 $(eval $(call eco_level_round,9_eco_timing,9_eco,$(ECO_TIMING_SETTINGS),$(ECO_ROUND_THREADS)))
 $(eval $(call eco_level_round,9_eco_setup,9_eco_timing,$(ECO_TIMING_SETTINGS),$(ECO_ROUND_THREADS)))
