@@ -33,7 +33,8 @@ MODES := func shift
 STAGES := 2_floorplan 3_pdn 4_gpl 5_dpl
 
 .PHONY: all synth floorplan pdn place cts route eco final ci ci-function ci-early ci-place check-floorplan scan-shift reset-xcheck \
-    check-clocks check-utilization kit-cost own-checks signoff kit eco-chains eco-checks FORCE
+    check-clocks check-utilization kit-cost own-checks signoff kit eco-chains eco-checks bench-jitter \
+    bench-jitter-cases FORCE
 all: final
 
 synth: $(BUILD)/1_synth.v
@@ -233,6 +234,34 @@ RESET_WORK ?= build/checks/reset_xcheck
 reset-xcheck: $(RESET_DESIGN)
 	TAPS=$(TAPS) DESIGN_JSON=$(RESET_DESIGN) WORK=$(RESET_WORK) scripts/reset_xcheck.sh
 
+# The bench again with tb/nvt_sync_model.sv in place of the synchronizer, which takes one clk edge
+# more at random on each change, so that the two levels of a handshake can cross one edge apart.
+# Sign-off's bench loads no model for a module that the RTL defines (signoff/pending).
+bench-jitter:
+	DESIGN_JSON=$(RESET_DESIGN) scripts/bench_jitter.sh
+
+# Each case patch, applied alone to a copy of the RTL, must fail the jitter bench.
+BENCH_JITTER_CASES := $(sort $(wildcard tests/cases/bench_jitter/*.patch))
+bench-jitter-cases:
+	@[[ -n "$(BENCH_JITTER_CASES)" ]] || { echo "bench-jitter-cases: no case under tests/cases/bench_jitter"; exit 1; }; \
+	wrong=""; \
+	for case in $(BENCH_JITTER_CASES); do \
+	    name=$$(basename $$case .patch); copy=build/checks/bench_jitter_cases/$$name; log=$$copy.log; \
+	    rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	    if ! patch -s -p1 -d $$copy < $$case; then echo "bench-jitter-cases: $$name does not apply: FAIL"; wrong="$$wrong $$name"; continue; fi; \
+	    python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, sys.stdout)' \
+	        $$copy > $$copy/design.json; \
+	    if DESIGN_JSON=$$copy/design.json WORK=$$copy/run scripts/bench_jitter.sh > $$log 2>&1; then \
+	        echo "bench-jitter-cases: $$name passed the bench: FAIL"; wrong="$$wrong $$name"; \
+	    elif grep -qE '^bench_jitter: FAIL [0-9]+ of [0-9]+ runs failed' $$log; then \
+	        echo "bench-jitter-cases: $$name failed $$(grep -c ' FAIL' $$copy/run/results.txt) runs: PASS"; \
+	    else \
+	        echo "bench-jitter-cases: $$name stopped before its runs, see $$log: FAIL"; wrong="$$wrong $$name"; \
+	    fi; \
+	done; \
+	if [[ -n $$wrong ]]; then echo "bench-jitter-cases: FAIL$$wrong"; exit 1; fi; \
+	echo "bench-jitter-cases: PASS"
+
 check-clocks: $(ODB) $(SPEF)
 	THREADS=$(CHECK_THREADS) ODB=$(ODB) SPEF=$(SPEF) $(OPENROAD) scripts/check_clocks.tcl
 
@@ -275,7 +304,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/1_synth.v eco-level 
 
 # continuous integration
 # The function checks and the flow through global placement share no files, so they run side by side.
-ci: ci-function ci-early ci-early-eco eco-checks
+ci: ci-function ci-early ci-early-eco eco-checks bench-jitter bench-jitter-cases
 
 # the ECO flow's own checks on their cases (tests/cases/eco_checks.tcl): the banned-cell swap
 # groups, the router messages that flow/eco.tcl reads and the placement check's padding report

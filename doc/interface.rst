@@ -639,7 +639,7 @@ Where requests meet
    * - class write by the update path and LLR read of the same bin in one cycle
      - the LLR pair uses the new class word
    * - estimates during core reset or initialisation
-     - Estimates during core reset (``rst_n`` low and the first two ``clk`` edges after it rises) are discarded and not counted. Estimates during initialisation are discarded and counted in ``DISCARDED``, and the pair counter stays at 0.
+     - Estimates during core reset (``rst_n`` low and the first two ``clk`` edges after it rises) are discarded and not counted. Estimates during initialisation are discarded and counted in ``DISCARDED``, and the pair counter stays at 0. An estimate captured at the edge that registers ``eq_ready`` high after a core reset, or earlier, is discarded.
    * - estimate of a pair captured before its equalized pair
      - unsupported; the history read returns the previous symbol's word, and an estimate more than 2 edges ahead can hold ``eq_ready`` low until a core reset
    * - impulse decision not ready at E+6
@@ -670,7 +670,7 @@ their own clock domain.
      - The APB side goes idle with ``apb_pready`` and ``apb_pslverr`` low. A transfer in progress is abandoned; if its request had reached the core, the core completes the access. The datapath is not affected. The minimum length lets the core see the request fall and drop its acknowledge.
    * - both
      - the longer of the two
-     - as for ``rst_n``, with the APB side idle
+     - as for ``rst_n``, with the APB side idle and the 12-cycle window counted from the later release
 
 A transfer that starts in the first ``pclk`` cycle after ``apb_presetn`` is
 released completes normally if the core is running. ``apb_prdata`` changes

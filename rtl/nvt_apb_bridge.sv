@@ -52,6 +52,7 @@ module nvt_apb_bridge (
   logic        request_sync;
   logic        ready_echo;
   logic        core_ready;
+  logic        core_live;
   logic        acknowledge;
   logic        abandoned;
   logic [31:0] rdata_hold;
@@ -191,6 +192,22 @@ module nvt_apb_bridge (
     end
   end
 
+  // Serve requests once ready has returned
+  // A request raised on the pclk side's stale copy of ready, at the edge at
+  // which that copy falls, crosses in one synchronizer while the fall crosses
+  // in another, so core_ready can be set before the request arrives. The pclk
+  // side drops such a request at its next edge, and ready returns high only
+  // after core_ready is set, at least two pclk edges later, so the request
+  // line is seen low again before ready_echo is seen high. The core serves
+  // requests from then on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_live <= 1'b0;
+    end else if (core_ready && ready_echo) begin
+      core_live <= 1'b1;
+    end
+  end
+
   // Run the core command
   // A request that falls while the core is busy was dropped by an APB reset.
   // The core completes that access and sends no acknowledge for it.
@@ -204,7 +221,7 @@ module nvt_apb_bridge (
       cmd_valid <= 1'b0;
       case (core_state)
         CORE_IDLE: begin
-          if (core_ready && request_sync) begin
+          if (core_live && request_sync) begin
             cmd_valid  <= 1'b1;
             abandoned  <= 1'b0;
             core_state <= CORE_BUSY;

@@ -144,9 +144,24 @@ module nvt_update #(
   logic       pair_first;
   logic [3:0] fwd_hit;
 
-  assign take        = est_valid_q & init_done;
+  // Open the estimate path after eq_ready
+  // nvt_eq_in registers eq_ready high one edge after init_done, so the first
+  // equalized pair is captured two edges after it. An estimate captured at the
+  // edge that registers eq_ready high, or earlier, is discarded and counted.
+
+  logic [1:0] est_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      est_open <= '0;
+    end else begin
+      est_open <= {est_open[0], init_done};
+    end
+  end
+
+  assign take        = est_valid_q & est_open[1];
   assign est_taken   = take;
-  assign discard_inc = est_valid_q & ~init_done;
+  assign discard_inc = est_valid_q & ~est_open[1];
   assign pair_first  = pair_count == 10'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -118,6 +118,7 @@ module bassoon_nvt_tb;
   core_state_t core_state;
   int          edge_count;
   int          release_edge;
+  int          ready_after;
   int          eq_rise_edge;
   int          llr_rise_edge;
   real         core_fall_ns;
@@ -132,6 +133,7 @@ module bassoon_nvt_tb;
   bit          discard_mode;
   int          discard_pct;
   bit          dummy_offers;
+  int          lone_est_edge;
 
   // Session plan
 
@@ -210,6 +212,10 @@ module bassoon_nvt_tb;
   logic [31:0] last_prdata;
   real xfer_start_ns;
   int  xfer_cycles;
+  bit  pclk_stop;
+  bit  pclk_held;
+  real pclk_stop_ns;
+  real pclk_start_ns;
 
   // Clocks
 
@@ -229,6 +235,13 @@ module bassoon_nvt_tb;
           apb_pclk = 1;
           #(PCLK_NS / 2.0);
           apb_pclk = 0;
+
+          // hold the clock low while stopped
+          if (pclk_stop) begin
+            pclk_held = 1;
+            wait (!pclk_stop);
+            pclk_held = 0;
+          end
         end
       end
     join_none
@@ -461,7 +474,7 @@ module bassoon_nvt_tb;
     fire_llr = !cancelled && core_state == CORE_RUN && llr_in_valid && llr_in_ready_seen;
     fire_est = !cancelled && core_state == CORE_RUN && est_valid && est_kind == EST_PAIR;
     if (est_valid && (est_kind == EST_DISCARD || est_kind == EST_DISCARD_MAYBE))
-      model.note_discard(est_kind == EST_DISCARD && !cancelled);
+      model.note_discard(k, est_kind == EST_DISCARD && !cancelled);
 
     // follow reset and initialisation
     if (!rst_n) begin
@@ -519,7 +532,8 @@ module bassoon_nvt_tb;
     if (eq_rise_edge < 0 || llr_rise_edge < 0)
       return;
     core_state = CORE_RUN;
-    model.init_end();
+    ready_after = eq_rise_edge - release_edge;
+    model.init_end(k);
     $display("[%s] edge %0d: initialisation done, eq_ready after %0d cycles, llr_in_ready after %0d",
              test_name, k, eq_rise_edge - release_edge, llr_rise_edge - release_edge);
     if (eq_rise_edge - release_edge < 950 || eq_rise_edge - release_edge > 960 ||
@@ -618,6 +632,10 @@ module bassoon_nvt_tb;
           end
         end
       end
+    end else if (lone_est_edge == k + 1 && core_state != CORE_RUN) begin
+      est_valid = 1;
+      est_data = 40'({$urandom, $urandom});
+      est_kind = EST_DISCARD;
     end else if (discard_mode && early && $urandom_range(0, 99) < discard_pct) begin
       est_valid = 1;
       est_data = 40'({$urandom, $urandom});
@@ -706,10 +724,19 @@ module bassoon_nvt_tb;
         return OVERLAP_MUST_ERR;
       return OVERLAP_LATE;
     end
-    // Transfers starting within 12 pclk cycles of the release may be refused, with one cycle allowed for the count.
-    if (core_rise_ns <= ts && ts - core_rise_ns <= 13.0 * PCLK_NS)
+    if (core_rise_ns <= ts && ts <= window_end_ns())
       return OVERLAP_RELEASED;
     return OVERLAP_NONE;
+  endfunction
+
+  // Transfers starting within 12 pclk cycles of the release may be refused, with one cycle allowed for the count.
+  // After a core reset made while apb_pclk was stopped, the cycles count from its first edge.
+  function automatic real window_end_ns();
+    real start;
+    start = core_rise_ns;
+    if (core_fall_ns >= pclk_stop_ns && core_fall_ns < pclk_start_ns && pclk_start_ns > start)
+      start = pclk_start_ns;
+    return start + 13.0 * PCLK_NS;
   endfunction
 
   task automatic apb_xfer(input bit write, input int addr, input int wdata, input bit now, input bit checked,
@@ -881,6 +908,28 @@ module bassoon_nvt_tb;
     apb_presetn = 1;
   endtask
 
+  // APB clock stops
+
+  // Stop apb_pclk low at the end of its cycle. Call it between transfers only.
+  task automatic pclk_halt();
+    pclk_stop = 1;
+    wait (pclk_held);
+    pclk_stop_ns = $realtime;
+  endtask
+
+  task automatic pclk_resume();
+    pclk_start_ns = $realtime + PCLK_NS / 2.0;
+    pclk_stop = 0;
+  endtask
+
+  // Move the phase of apb_pclk against clk with a short stop.
+  task automatic pclk_shift(real phase_ns);
+    pclk_halt();
+    @(posedge clk);
+    #(phase_ns);
+    pclk_resume();
+  endtask
+
   // Per-run bookkeeping
 
   // Leave the clock edge count, reset times and APB master state alone, since they follow the block.
@@ -890,6 +939,7 @@ module bassoon_nvt_tb;
     discard_mode = 0;
     discard_pct = 0;
     dummy_offers = 0;
+    lone_est_edge = -1;
 
     // clear session plan and progress
     session_on = 0;
@@ -990,10 +1040,21 @@ module bassoon_nvt_tb;
 
   // Least spacing, impulse symbol and late decisions
 
+  // Count the late pairs of symbol 6 decided by edge k: all but the last three, each at E+7.
+  function automatic int late_pairs_by(int k);
+    int count;
+    count = 0;
+    for (int j = 0; j < PAIRS - 3; j++)
+      if (est_edge[6 * PAIRS + j] >= 0 && est_edge[6 * PAIRS + j] + 7 <= k)
+        count++;
+    return count;
+  endfunction
+
   task automatic test_spacing();
     int sample [$];
     int snapshot [$];
     int data;
+    int lost;
     power_up();
     fork
       begin
@@ -1052,9 +1113,13 @@ module bassoon_nvt_tb;
       @(negedge clk);
     apb_read(A_LATE, data);
     $display("[%s] edge %0d: LATE = %0d after the 953-cycle gap", test_name, edge_count, data);
-    if (data != 2)
-      fail($sformatf("LATE is %0d, expected 2", data));
+
+    // Class reads that wait out a pass can hold this read until late pairs of symbol 6 are counted.
+    if (data < 2 || data > 2 + late_pairs_by(edge_count))
+      fail($sformatf("LATE is %0d, expected 2 and at most %0d late pairs of symbol 6", data,
+                     late_pairs_by(edge_count)));
     apb_write(A_LATE, 0);
+    lost = late_pairs_by(edge_count);
     apb_read(A_LATE, data);
     wait_session();
 
@@ -1070,8 +1135,8 @@ module bassoon_nvt_tb;
     end
     apb_read(A_LATE, data);
     $display("[%s] LATE = %0d after symbol 6", test_name, data);
-    if (data != 947)
-      fail($sformatf("LATE is %0d, expected 947", data));
+    if (data > 947 || data < 947 - lost)
+      fail($sformatf("LATE is %0d, expected 947 less at most %0d pairs counted before the clear", data, lost));
     for (int b = 1894; b < 1900; b++)
       mem_read(MEM_STATS, b, data);
     apb_read(A_STATUS, data);
@@ -1300,6 +1365,35 @@ module bassoon_nvt_tb;
     apb_read(A_CFAR, data);
   endtask
 
+  // Write CTRL.FREEZE over its reset value, starting at once.
+  task automatic first_cycle_write(output bit slverr, output bit done);
+    int rdata;
+    apb_xfer(1, A_CTRL, 1, 1, 1, rdata, slverr, done);
+  endtask
+
+  // Read CTRL back once the release window is over, and no earlier than not_before_ns. A write that ended
+  // with pslverr must have changed nothing, and one that completed must have taken effect.
+  task automatic check_write_effect(string write, bit slverr, bit done, real not_before_ns, inout int refused,
+                                    inout int completed);
+    int data;
+    while ($realtime <= window_end_ns() || $realtime < not_before_ns)
+      @(negedge apb_pclk);
+    apb_read(A_CTRL, data);
+    $display("[%s] edge %0d: %s %s, CTRL reads %08h", test_name, edge_count, write,
+             !done ? string'("did not end") : slverr ? string'("ended with pslverr") : string'("completed"), data);
+    if (!done) begin
+      fail($sformatf("%s did not end", write));
+    end else if (slverr) begin
+      refused++;
+      if (data[0])
+        fail($sformatf("%s ended with pslverr, yet CTRL reads %08h", write, data));
+    end else begin
+      completed++;
+      if (!data[0])
+        fail($sformatf("%s completed, yet CTRL reads %08h", write, data));
+    end
+  endtask
+
   task automatic test_core_reset();
     int data;
     int cycles;
@@ -1444,6 +1538,128 @@ module bassoon_nvt_tb;
       fail($sformatf("AVG is %08h after a core reset in cycle %0d of a write", data, k));
   endtask
 
+  // Writes around a minimum-length core reset
+
+  // The reset falls from 40 ns before the write's setup phase to 12 ns into it, in 1 ns steps, at a random
+  // phase of apb_pclk against clk, so that some writes start just as the reset reaches the APB side.
+  task automatic test_short_reset_write();
+    int refused;
+    int completed;
+    refused = 0;
+    completed = 0;
+    $display("[%s] edge %0d: short reset writes, CTRL writes around a 2-cycle rst_n pulse", test_name, edge_count);
+    for (int pass = 0; pass < 2; pass++)
+      for (int shift = -40; shift <= 12; shift++)
+        short_reset_write(real'(shift), 0.001 * $urandom_range(0, 13332), refused, completed);
+    $display("[%s] edge %0d: short reset writes done, %0d ended with pslverr, %0d completed", test_name, edge_count,
+             refused, completed);
+    wait_init();
+  endtask
+
+  task automatic short_reset_write(real shift_ns, real phase_ns, inout int refused, inout int completed);
+    real setup_ns;
+    bit  slverr;
+    bit  done;
+    pclk_shift(phase_ns);
+    @(negedge apb_pclk);
+    setup_ns = $realtime + 3.0 * PCLK_NS;
+    fork
+      begin
+        #(setup_ns + shift_ns - $realtime);
+        core_fall();
+        #(2.0 * period_ns);
+        core_rise();
+      end
+      begin
+        repeat (3) @(negedge apb_pclk);
+        first_cycle_write(slverr, done);
+      end
+    join
+    check_write_effect($sformatf("CTRL write with a 2-cycle rst_n pulse falling %0.0f ns %s its setup phase",
+                                 shift_ns < 0.0 ? -shift_ns : shift_ns,
+                                 shift_ns < 0.0 ? string'("before") : string'("into")),
+                       slverr, done, 0.0, refused, completed);
+  endtask
+
+  // Estimate discard boundary
+
+  // Send a lone estimate at each edge from 8 before the edge that registers eq_ready high after a core reset
+  // to 5 after it, each followed by a symbol.
+  task automatic test_discard_boundary();
+    wait_init();
+    $display("[%s] edge %0d: discard boundary, lone estimates %0d to %0d edges after a release, eq_ready high from %0d",
+             test_name, edge_count, ready_after - 8, ready_after + 5, ready_after);
+    exact_latency = 1;
+    ready_mode = READY_HIGH;
+    for (int offset = -8; offset <= 5; offset++)
+      discard_boundary_case(offset);
+  endtask
+
+  task automatic discard_boundary_case(int offset);
+    int ready_edge;
+    int lone_edge;
+    int limit;
+    int expected;
+    int data;
+    bit open;
+
+    // release rst_n between clk edges
+    @(negedge clk);
+    #(period_ns / 4.0);
+    core_fall();
+    #(3.0 * period_ns);
+    core_rise();
+    ready_edge = release_edge + ready_after;
+    lone_edge = ready_edge + offset;
+    open = offset > 0;
+    expected = open ? 0 : 1;
+
+    // An estimate after eq_ready rises is the estimate of pair 0, sent at or after its equalized pair.
+    plan_session(1, 1000, 8);
+    eq_start[0] = ready_edge + 1;
+    llr_start[0] = eq_start[0];
+    est_plan[0] = open ? lone_edge : eq_start[0];
+    est_after_llr = 0;
+    lone_est_edge = open ? -1 : lone_edge;
+    $display("[%s] edge %0d: discard boundary, estimate at edge %0d after the release (%0d from eq_ready), %s",
+             test_name, edge_count, lone_edge - release_edge, offset, open ? string'("as pair 0")
+                                                                            : string'("to be discarded"));
+    launch_session();
+
+    // wait for eq_ready
+    limit = release_edge + 2000;
+    while (core_state != CORE_RUN && edge_count < limit)
+      @(negedge clk);
+    if (core_state != CORE_RUN)
+      fail($sformatf("eq_ready still low 2000 edges after the release, lone estimate at edge %0d",
+                     lone_edge - release_edge));
+    else if (eq_rise_edge != ready_edge)
+      fail($sformatf("eq_ready rose at edge %0d after the release, expected %0d, lone estimate at edge %0d",
+                     eq_rise_edge - release_edge, ready_after, lone_edge - release_edge));
+
+    // wait for the symbol
+    limit = eq_start[0] + 1500;
+    while (session_on && edge_count < limit)
+      @(negedge clk);
+    if (session_on) begin
+      fail({$sformatf("symbol after a lone estimate at edge %0d not done in 1500 edges: ", lone_edge - release_edge),
+            $sformatf("%0d equalized, %0d estimate and %0d LLR pairs in", eq_accepted[0], est_pair, llr_accepted)});
+      session_on = 0;
+    end
+    lone_est_edge = -1;
+
+    // check the count and the stats words of the first and last pairs
+    apb_read(A_DISCARDED, data);
+    $display("[%s] edge %0d: discard boundary, estimate at edge %0d: DISCARDED = %0d, expected %0d", test_name,
+             edge_count, lone_edge - release_edge, data, expected);
+    if (data != expected)
+      fail($sformatf("DISCARDED is %0d after a lone estimate at edge %0d, %0d from eq_ready; expected %0d", data,
+                     lone_edge - release_edge, offset, expected));
+    for (int b = 0; b < 4; b++)
+      mem_read(MEM_STATS, b, data);
+    mem_read(MEM_STATS, 1899, data);
+  endtask
+
   // APB reset alone
 
   task automatic test_apb_reset();
@@ -1511,6 +1727,42 @@ module bassoon_nvt_tb;
     end
   endtask
 
+  // Writes after apb_pclk restarts
+
+  // Stop apb_pclk, reset the core, and start the clock again from 0 to 120 ns after the release, at 16 phases
+  // against clk. The write's setup phase is driven before the clock's first edge.
+  task automatic test_restart_write();
+    int refused;
+    int completed;
+    refused = 0;
+    completed = 0;
+    $display("[%s] edge %0d: pclk restart writes, core reset while apb_pclk is stopped", test_name, edge_count);
+    for (int wait_index = 0; wait_index < 4; wait_index++)
+      for (int step = 0; step < 16; step++)
+        restart_write(40.0 * wait_index, step * period_ns / 16.0, refused, completed);
+    $display("[%s] edge %0d: pclk restart writes done, %0d ended with pslverr, %0d completed", test_name, edge_count,
+             refused, completed);
+    wait_init();
+  endtask
+
+  task automatic restart_write(real wait_ns, real phase_ns, inout int refused, inout int completed);
+    bit slverr;
+    bit done;
+    pclk_halt();
+    @(negedge clk);
+    #(period_ns / 4.0);
+    core_fall();
+    #(2.0 * period_ns);
+    core_rise();
+    #(wait_ns);
+    @(posedge clk);
+    #(phase_ns);
+    pclk_resume();
+    first_cycle_write(slverr, done);
+    check_write_effect($sformatf("CTRL write at the restart of apb_pclk, %0.0f ns after a core reset", wait_ns),
+                       slverr, done, 0.0, refused, completed);
+  endtask
+
   // Both resets together
 
   task automatic test_both_resets();
@@ -1562,6 +1814,54 @@ module bassoon_nvt_tb;
     plan_session(2, 1000, 8);
     launch_session();
     wait_session();
+  endtask
+
+  // Joint resets, apb_presetn released with or after rst_n
+
+  // Hold both resets, release rst_n, then apb_presetn 0 to 110 ns later at a pclk edge, at 16 phases of apb_pclk
+  // against clk, and write in the first pclk cycle after.
+  task automatic test_joint_release_write();
+    real lags [4] = '{0.0, 20.0, 60.0, 110.0};
+    int  refused;
+    int  completed;
+    refused = 0;
+    completed = 0;
+    $display("[%s] edge %0d: joint release writes, apb_presetn released with or after rst_n", test_name, edge_count);
+    foreach (lags[i])
+      for (int step = 0; step < 16; step++)
+        joint_release_write(lags[i], step * period_ns / 16.0, refused, completed);
+    $display("[%s] edge %0d: joint release writes done, %0d ended with pslverr, %0d completed", test_name,
+             edge_count, refused, completed);
+    wait_init();
+  endtask
+
+  task automatic joint_release_write(real lag_ns, real phase_ns, inout int refused, inout int completed);
+    int  lead;
+    real apb_release_ns;
+    bit  slverr;
+    bit  done;
+    pclk_shift(phase_ns);
+
+    // hold both resets for 5 pclk cycles
+    @(negedge apb_pclk);
+    apb_fall();
+    core_fall();
+    repeat (5) @(negedge apb_pclk);
+
+    // release rst_n lag_ns ahead of the pclk edge that releases apb_presetn
+    lead = int'($ceil(lag_ns / PCLK_NS));
+    if (lead * PCLK_NS > lag_ns)
+      #(lead * PCLK_NS - lag_ns);
+    core_rise();
+    repeat (lead) @(negedge apb_pclk);
+    apb_presetn = 1;
+    apb_release_ns = $realtime;
+
+    // Read back 13 cycles after the later release. A transfer 13 cycles after the release of rst_n can still be
+    // refused when apb_presetn follows it by 110 ns.
+    first_cycle_write(slverr, done);
+    check_write_effect($sformatf("CTRL write after apb_presetn released %0.0f ns after rst_n", lag_ns), slverr, done,
+                       apb_release_ns + 13.0 * PCLK_NS, refused, completed);
   endtask
 
   // Only reads and factor writes, which no datapath timing can make ambiguous.
@@ -2023,10 +2323,16 @@ module bassoon_nvt_tb;
     last_prdata = 0;
     xfer_start_ns = 0.0;
     xfer_cycles = 0;
+    ready_after = 0;
+    pclk_stop = 0;
+    pclk_held = 0;
+    pclk_stop_ns = -1000.0;
+    pclk_start_ns = -1000.0;
     clear_run_state();
     default_scenario();
 
-    watchdog_us = 400.0;
+    // The core reset run also sweeps 14 restarts of initialisation, each followed by a symbol.
+    watchdog_us = test_name == "core_reset" ? 1200.0 : 400.0;
     $display("[%s] seed %0d, clk period %0.3f ns, pclk period %0.1f ns", test_name, seed, period_ns, PCLK_NS);
     run_clocks();
     fork
@@ -2042,9 +2348,25 @@ module bassoon_nvt_tb;
       "spacing":      test_spacing();
       "backpressure": test_backpressure();
       "apb":          test_apb();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "both_resets":  test_both_resets();
+      "core_reset":   begin
+        test_core_reset();
+
+        // writes around a minimum-length reset, then estimates at the end of initialisation
+        test_short_reset_write();
+        test_discard_boundary();
+      end
+      "apb_reset":    begin
+        test_apb_reset();
+
+        // writes when apb_pclk starts again after a core reset
+        test_restart_write();
+      end
+      "both_resets":  begin
+        test_both_resets();
+
+        // writes just after joint releases
+        test_joint_release_write();
+      end
       "classes":      test_classes();
       "latency":      test_latency();
       "config":       begin

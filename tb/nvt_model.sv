@@ -150,6 +150,7 @@ package nvt_model_pkg;
     // core time and state
     int cycle;
     bit init_done;
+    int ready_edge;
 
     // registers
     bit freeze;
@@ -262,6 +263,7 @@ package nvt_model_pkg;
       apb_checked = 0;
       max_latency = 0;
       cycle = 0;
+      ready_edge = 0;
       apb_busy = 0;
       for (int i = 0; i < 9; i++) begin
         class_hits_new[i] = 0;
@@ -371,8 +373,14 @@ package nvt_model_pkg;
       out_taken = 0;
     endfunction
 
-    function void init_end();
+    function void init_end(int k);
       init_done = 1;
+      ready_edge = k;
+    endfunction
+
+    // Estimates captured at the edge that registers eq_ready high, or earlier, are discarded.
+    function bit estimate_open(int k);
+      return init_done && k > ready_edge;
     endfunction
 
     function void drop_history_pair(int pair);
@@ -380,7 +388,12 @@ package nvt_model_pkg;
       hist_ok[2 * pair + 1] = 0;
     endfunction
 
-    function void note_discard(bit certain);
+    function void note_discard(int k, bit certain);
+      if (estimate_open(k)) begin
+        fail($sformatf("stimulus: estimate at edge %0d counted as discarded after eq_ready rose at edge %0d", k,
+                       ready_edge));
+        return;
+      end
       if (certain && disc_lo < 65535)
         disc_lo++;
       if (disc_hi < 65535)
@@ -411,6 +424,8 @@ package nvt_model_pkg;
         eq_capture(k, eq_data);
       while (decisions.size() > 0 && decisions[0].cycle <= k)
         impulse_decision(decisions.pop_front());
+      if (est_fire && !estimate_open(k))
+        fail($sformatf("stimulus: estimate taken as a pair at edge %0d, not after eq_ready rose", k));
       if (est_fire)
         est_capture(k, est_data);
 
