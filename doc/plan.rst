@@ -355,8 +355,10 @@ and rows long enough for taps. The stats row is mirrored so that its read
 face (``dout1``, ``clk1`` and the low read-address bits) looks into the
 logic band, and the history row faces up for the same reason. C0 and C1
 stand above a 300 um band kept for the LLR path, mirrored so that their
-read pins face it. Macro edges sit 0.8 um above a multiple of 6.9 um, on
-the routing grid. Each macro has a 10 um placement halo, and soft blockages
+read pins face it. Macro top edges sit 0.3 um above a multiple of 6.9 um, the
+global router's gcell pitch, so that the met2 and met4 obstructions 0.62 um
+inside a macro's edge stay out of the gcell row that its edge pins route
+out through. Each macro has a 10 um placement halo, and soft blockages
 keep the channels between macros for the side-face address pins. The
 read-data capture registers are placed beside their macro's read face
 before global placement and released for legalization. Signals route on

@@ -44,7 +44,7 @@ set macro_spacing 60.0
 set edge_channel 60.0
 set macro_halo 10.0
 set macro_top_pitch 6.9
-set macro_top_offset 0.8
+set macro_top_offset 0.3
 set llr_band 300.0
 set llr_pin_pitch 1.36
 set horizontal_pin_layer met3

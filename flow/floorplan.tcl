@@ -62,8 +62,12 @@ if {[llength $stats_macros] != 4 || [llength $history_macros] != 4 || [llength $
 proc width_of {inst} { expr {double([[$inst getMaster] getWidth]) / $::dbu} }
 proc height_of {inst} { expr {double([[$inst getMaster] getHeight]) / $::dbu} }
 
-# Put a macro's top edge 0.8 um above a multiple of 6.9 um, the spacing that left its
-# edge pins routable, picking the position nearest the wanted bottom edge.
+# Put a macro's top edge macro_top_offset (0.3 um) above a multiple of 6.9 um, the global
+# router's gcell pitch, picking the position nearest the wanted bottom edge. The macros' met2
+# and met4 obstructions end 0.62 um inside their edges: at 0.3 um they stay in the gcell row
+# below the boundary, and the row above, which the top-edge pins route out through, keeps its
+# vertical tracks. At 0.8 um they reached 0.18 um into that row and closed its vertical tracks
+# to all but the pin gaps (117 overflowing gcell edges along the stats row).
 proc on_track_bottom {inst wanted_bottom} {
     set height [height_of $inst]
     set steps [expr {round(($wanted_bottom + $height - $::macro_top_offset) / $::macro_top_pitch)}]
