@@ -444,3 +444,21 @@ over the core.
      - 0
      - 0 markers, 0 antenna nets
      - 51%
+   * - ``21_reset_mends`` (a)
+     - 1
+     - new layout of the mended RTL, ``make route`` at ``ba48d87`` (macro top edges 0.8 um above the gcell grid): stopped at global routing (its stage logs were overwritten by (b))
+     - not kept
+     - not kept
+     - not kept
+     - 117
+     - not run
+     - 50%
+   * - ``21_reset_mends`` (b)
+     - 1
+     - new layout of the mended RTL, ``make route`` at ``19e88b3`` (macro top edges 0.3 um above the gcell grid); global route 17 extra iterations
+     - +0.415
+     - 0
+     - -0.110
+     - 0
+     - 0 markers, 10 antenna nets
+     - 50%

@@ -1,0 +1,188 @@
+Reset-boundary mends, and the new layout of the frozen level
+============================================================
+
+At the start of this record both levels had signed off on layouts of the
+RTL of commit ``8ff953c`` (frozen level: ``make final`` at ``b14fe8f``,
+``build/signoff/full_margin``; ECO level: ``make eco-level`` at
+``e4dd099``, ``build/signoff/full_eco_repeat``). Two defects at the reset
+boundaries then needed RTL changes, and the block is laid out again from
+synthesis with them. Every slack, power and IR figure rests on the SRAMs'
+typical-only view and is an estimate.
+
+The mends (commit ``ba48d87``)
+------------------------------
+
+1. An estimate captured at edge 952 or 953 after a core reset's release was
+   taken as pair 0: ``take`` used ``init_done`` (set at 952), while
+   ``eq_ready`` is registered from it at 953. It was not counted in
+   ``DISCARDED``, it pulled the overwrite guard's count below zero, and
+   ``eq_ready`` stayed low until the next core reset (estimate at 952) or
+   fell for good after two equalized pairs (estimate at 953).
+   ``rtl/nvt_update.sv`` now opens the estimate path from ``init_done``
+   delayed by two flops (``est_open``), so an estimate captured at the edge
+   that registers ``eq_ready`` high, or earlier, is discarded and counted.
+   *Bassoon-NVT interface*, "Where requests meet", states the boundary.
+2. After a reset release the APB side could raise ``request`` on its
+   synchronizer's reset value of the core's ready level at the ``pclk``
+   edge at which that copy fell. The rise of ``request`` and the fall of
+   ready cross in two synchronizers and can be captured one ``clk`` edge
+   apart, so the core could serve a request whose transfer had ended with
+   ``apb_pslverr``. ``rtl/nvt_apb_bridge.sv`` now serves requests only from
+   ``core_live``, set once ``ready_echo`` is high with ``core_ready`` set;
+   ready returns high at least two ``pclk`` edges after the ``pclk`` side
+   dropped such a request, so its fall is seen first.
+
+Tests, each run on the RTL before the mends, with one mend, and with both
+(sign-off's bench, ``signoff run --only bench``; ``make bench-jitter`` for
+the runs with synchronizer jitter):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - sign-off bench (16 items)
+     - ``make bench-jitter`` (12 runs)
+   * - before both mends
+     - ``core_reset`` fails: ``eq_ready`` low for 2,000 edges after a lone
+       estimate at 953
+     - 10, 11 and 6 writes of ``core_reset``, ``apb_reset`` and
+       ``both_resets`` that ended with ``apb_pslverr`` took effect
+   * - update mend only
+     - 16 of 16 pass
+     - the same writes still fail
+   * - bridge mend only
+     - ``core_reset`` fails on the discard boundary
+     - not run
+   * - both mends
+     - 16 of 16 pass
+     - 12 of 12 pass (75 s, 4 jobs)
+
+The ``core_reset`` run sends a lone estimate at each edge from 8 before to 5
+after the edge that registers ``eq_ready`` high, each followed by a symbol,
+and checks ``DISCARDED``, the rise of ``eq_ready`` and the symbol's stats
+words; it also makes 106 ``CTRL`` writes around a two-cycle ``rst_n``
+pulse. ``apb_reset`` starts a stopped ``apb_pclk`` again after a core reset
+(64 writes) and ``both_resets`` releases ``apb_presetn`` 0 to 110 ns after
+``rst_n`` (64 writes); a write that ends with ``apb_pslverr`` must leave
+``CTRL`` as it was. ``tb/nvt_sync_model.sv`` takes one ``clk`` edge more at
+random on each change through a two-flop synchronizer; sign-off's bench
+does not load it (below), so ``make bench-jitter`` builds the same bench
+with Verilator and the model ahead of the RTL. ``make bench-jitter-cases``
+applies ``tests/cases/bench_jitter/bridge_ready_only.patch`` (the bridge
+that serves a request as soon as ``core_ready`` is set) to a copy and sees
+three runs fail. Coverage and mutants on the mended RTL: 667 of 669 lines,
+312 of 318 branches, 29 of 30 and 18 of 20 mutants, with the same survivors
+as before (``read_captured``, ``skid_count``, ``s4_valid``).
+
+Weaknesses of these tests: every write that the jitter runs made in a
+transfer window ended with ``apb_pslverr``, so the branch "the transfer
+completed, and then it took effect" was not exercised there; the jitter
+model adds its edge to every synchronizer, the reset synchronizers aside,
+which is pessimistic for the data crossings and leaves the reset release
+without jitter.
+
+Sign-off's bench and the jitter model
+-------------------------------------
+
+``signoff help function`` says that ``[sim]`` models replace cells of their
+names in RTL and netlists. A trial configuration with ``[sim] models =
+["tb/nvt_sync_model.sv"]`` (``signoff run ... --only bench``, signoff 1.6d,
+commit ``19e88b3``) passed 16 of 16 with the model absent from the compiled
+sources: ``design/models.sv`` held the two SRAM models and
+``sky130_fd_sc_hd__sdlclkp_1`` only, and ``rtl/nvt_sync.sv`` was compiled
+as written. The ``tool:`` row ``bench-jitter`` of ``signoff/pending`` stays;
+``make bench-jitter`` stands in.
+
+Global routing of the new layout
+--------------------------------
+
+``make route`` on the mended RTL (8 threads) went through synthesis, the
+floorplan, the supply grid, placement and the clock tree as before and
+stopped at global routing::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+    met2 20, met3 24, met4 73 overflowing gcell edges (117), Max H / Max V 3 / 2
+
+All but two lay in the gcell row from 1,959.6 to 1,966.5 um, along the top
+edge of ``g_512x32[2].u_stats.u_macro`` (x 1,690 to 2,280 um), with a
+vertical capacity of 0 to 3 per gcell; the other two were in the channel
+above (y about 2,014.8 um). The stats macros are mirrored, so their write
+face (``din0``, ``addr0``, ``wmask0``, ``dout0``) is their top edge, with
+met4 pins 1.06 um deep. The macro's met2 obstruction and its met4
+obstructions between the pins end 0.62 um inside the edge. The floorplan
+put the top edge 0.8 um above a multiple of 6.9 um, the global router's
+gcell pitch, so the obstructions reached 0.18 um into the gcell row above
+the boundary (1,959.78 against 1,959.6 um), and the router closed that
+row's met2 and met4 tracks over the macro's width except at the pin gaps:
+the row through which every top-edge pin has to leave.
+
+Trials on the placed and clock-tree database (global routing alone,
+``-allow_congestion``, 100 extra iterations, in scratch sessions, not flow
+stages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow
+   * - met1 and met2 reserve 0.25 / 0.05 instead of 0.25 / 0.15
+     - 115
+   * - met1 and met2 reserve 0.20 / 0
+     - 114
+   * - routability-driven global placement (``-routability_driven``), new
+       placement and clock tree
+     - 36 (met2 7, met3 19, met4 10)
+   * - that placement with the stats row moved so that its top edge is on
+       the gcell boundary (0.0 um)
+     - 0, after 21 extra iterations
+   * - the same with the top edge 0.3 um above it
+     - 0, after 12
+   * - the same with the top edge 1.8 um above it
+     - still overflowing after 58 iterations; stopped
+   * - the flow's own placement with the stats row's top edge 0.3 um above
+       the boundary
+     - 0, after 24
+
+A routing of the flow's first placement with congestion allowed, followed
+by its timing repair, stopped again in the repair's incremental global
+route (GRT-0116), with ``func`` setup at -1.663 ns after that repair.
+
+Commit ``19e88b3`` puts every macro's top edge 0.3 um above a multiple of
+6.9 um (``macro_top_offset`` in ``flow/config.tcl``): the obstructions stay
+below the boundary and the pins reach 0.3 um into the row above. For the
+bottom edges this leaves 4.66 um (512x32) and 2.34 um (1024x8) of the
+macro in the row that holds the edge, with the row below free, as before.
+The change moved the stats row down by 0.5 um; the other rows moved as the
+same rule gives. The macro corner at (1,588.38, 1,960.40) um, near which
+the router met shorts in three ECO rounds of the former layout
+(``runs/20_chain_round.rst``), was on that top edge; whether the offset was
+their cause was not read.
+
+The frozen level's route
+------------------------
+
+``make route`` at commit ``19e88b3`` (8 threads; logs in
+``build/bassoon_nvt/logs``) ran the floorplan (stats macros at y = 1,543.36
+um, top edge 1,959.9 um), supply grid, global placement (384 s), detailed
+placement (98 s; ``func`` setup -1.034 ns before repair, +0.266 ns after),
+the clock tree (584 s), global routing (547 s) and detailed routing (2,586
+s)::
+
+    [INFO GRT-0096] Final congestion report:     (after 17 extra iterations)
+    met1 26.47%, met2 14.54%, met3 13.68%, met4 4.78%, Total Overflow 0
+    route_global: func setup 0.14679458064599216 ns, hold -0.098564492690791 ns at the end
+    [INFO DRT-0199]   Number of violations = 0.      (main routing, iteration 13)
+    route_detail: antenna repair round 1               (294 violations found, diodes placed)
+    [INFO DRT-0199]   Number of violations = 0.
+    route_detail: 0 DRC markers, 10 antenna violations
+    timing: 8_drt func setup 0.415 ns (tns 0.000) at ss_100C_1v60, hold -0.235 ns at ss_100C_1v60, -0.110 ns at ff_n40C_1v95, utilization 50%
+    timing: 8_drt shift setup 3.321 ns (tns 0.000) at ss_100C_1v60, ...
+
+The hold misses and the 10 antenna nets are the ECO rounds' work, as on the
+former layout (``runs/08_routed_eco.rst``). The first of them read, on the
+flow's extraction of this database::
+
+    eco: before, shift: setup 3.018 ns (tns 0.000), hold -0.142 ns (tns -0.345), 2346 slew and 0 capacitance misses, 61 register clock pins over 150 ps at tt_025C_1v80 (worst 0.227 ns)
+
+``make final`` (the nine ECO rounds from ``9_eco`` to ``9_eco_margin``,
+10 threads each) started on it at 04:25.

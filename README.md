@@ -19,7 +19,17 @@ use met1 to met4, and the supply grid met4 and met5.*
 
 ## Targets and results
 
-The frozen level `bassoon_nvt` signs off: `signoff run --record` gives
+Neither level is signed off for the RTL at this commit. Two mends at the
+reset boundaries changed it (commit `ba48d87`): an estimate captured at
+the edge that registers `eq_ready` high after a core reset, or earlier, is
+discarded and counted, and the APB bridge's core side serves a request only
+after its ready level has returned from the `pclk` side. Both levels are
+being laid out again from synthesis with it (see "New layout" below); no
+figure of that layout has reached sign-off at this commit. Every other
+figure in this section and the table is from the layouts of the RTL before
+the mends (commit `8ff953c`).
+
+The frozen level `bassoon_nvt` of that RTL signed off: `signoff run --record` gave
 `SIGNOFF PASS` on its final database (`build/signoff/full_margin`, `make
 final` at commit `b14fe8f`), and `make own-checks` passes on it. Its
 margin for the kit update on the decoder input paths is +0.213 ns against
@@ -118,6 +128,18 @@ its last placement check on a tie cell's padding that the kit round had
 broken unseen; `flow/eco.tcl` now sets the padding in every session and
 legalizes such cells again, and the timing round and the rounds after it
 have not run again at this commit.
+
+**New layout.** With the mended RTL, `make route` first stopped at global
+routing with 117 overflowing gcell edges, almost all in the gcell row above
+the top edge of the stats macros: their met2 and met4 obstructions reached
+0.18 um into it and closed its vertical tracks. Commit `19e88b3` puts the
+macro top edges 0.3 um above the 6.9 um gcell grid instead of 0.8 um. `make
+route` at that commit routed the frozen level with no overflow, 0 DRC
+markers and 10 antenna nets (`func` setup +0.415 ns, hold -0.110 ns at
+ff_n40C_1v95 on the flow's extraction), and `make final` runs its nine ECO
+rounds on it; those rounds, the ECO level's rounds (`make eco-level`) and
+the sign-off of both levels have not finished at this commit
+(`runs/21_reset_mends.rst`).
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
@@ -220,7 +242,8 @@ into the repository; run-time copies of views go under `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan check, the ECO level's early sign-off on its synthesized netlist, and `make eco-checks` (the ECO flow's own checks on their cases, `tests/cases/eco_checks.tcl`) |
+| `make ci` | the test command: `signoff run` on lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off on the placed database, the floorplan check, the ECO level's early sign-off on its synthesized netlist, `make eco-checks` (the ECO flow's own checks on their cases, `tests/cases/eco_checks.tcl`), and `make bench-jitter` with its case |
+| `make bench-jitter`, `make bench-jitter-cases` | the bench again (Verilator, every run) with `tb/nvt_sync_model.sv` in place of the two-flop synchronizer, which takes one `clk` edge more at random on each change; sign-off's bench does not load that model (the `tool:` row `bench-jitter` of `signoff/pending`), so this stands in. The case (`tests/cases/bench_jitter/`) must fail it |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, each from the checkpoint of the one before; a stage reruns when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist (Icarus, kit cell models) and checks each chain's length; `ODB=build/bassoon_nvt/5_dpl.odb` takes the placed one |
@@ -238,4 +261,5 @@ into the repository; run-time copies of views go under `build/`.
 | `make handoff`, `make handoff-check` | the hand-off views of both levels into `build/handoff/`, and their check against the netlist's ports |
 
 `TAPS` (1 to 3, default 1) and `THREADS` (default 8, pinned so that runs
-repeat exactly) are make variables.
+repeat exactly) are make variables. Every ECO round of both levels runs with
+`ROUND_THREADS` (10).
