@@ -186,7 +186,9 @@ proc padding_failures {report} {
     if {![regexp {"Padding_failures"(.*)$} $text -> section]} { return {} }
     regsub {"[A-Za-z_]+_failures".*$} $section "" section
     set names {}
-    foreach {-> name} [regexp -all -inline {"type":\s*"inst",\s*"name":\s*"([^"]+)"} $section] {
+    foreach {-> quoted} [regexp -all -inline {"type":\s*"inst",\s*"name":\s*"([^"]+)"} $section] {
+        # a JSON string: the report writes each backslash of an escaped name as two
+        set name [string map [list "\\\\" "\\" "\\\"" "\"" "\\/" "/"] $quoted]
         if {[[ord::get_db_block] findInst $name] eq "NULL"} { error "eco: no cell $name of the padding report" }
         lappend names $name
     }

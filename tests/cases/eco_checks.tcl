@@ -82,6 +82,16 @@ expect "padding report of a round" pass {
     set names [padding_case tests/cases/eco_padding.json]
     if {$names ne {banned_gate}} { error "read $names" }
 }
+# a cell whose name has escaped brackets, which the report writes with each backslash doubled
+# (eco_padding_escaped.json, after the names of a frozen round's report, with an overlap section
+# ahead of the padding one); the cell stands in the layout for this case alone
+set escaped_name {clkbuf_1_0__f_u_regs.g_factor\[46\].factor_clk}
+set escaped [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster ${cell_prefix}clkbuf_2] $escaped_name]
+expect "padding report naming a cell with escaped brackets" pass {
+    set names [padding_case tests/cases/eco_padding_escaped.json]
+    if {[llength $names] != 1 || [lindex $names 0] ne $escaped_name} { error "read $names" }
+}
+odb::dbInst_destroy $escaped
 expect "padding section without a cell" fail { padding_case tests/cases/eco_padding_no_cell.json }
 expect "padding report naming no cell of the design" fail { padding_case tests/cases/eco_padding_unknown.json }
 
