@@ -177,8 +177,14 @@ proc touch_nets {names} {
 # The cells that the placement check reports against the padding rules, from its report file.
 proc padding_failures {report} {
     file delete -force $report
-    catch {check_placement -report_file_name $report}
-    if {![file exists $report]} { return {} }
+    # The check writes its report from the database's DPL markers, which keep those of every earlier
+    # check, in this session or in the round that wrote the database, and writes it even when it
+    # passes: a round's antenna step read the padding failures of its legalization step again.
+    # Clear them first, and read the report only when the check fails.
+    set markers [[ord::get_db_block] findMarkerCategory DPL]
+    if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+    if {![catch {check_placement -report_file_name $report}]} { return {} }
+    if {![file exists $report]} { error "eco: the placement check failed and wrote no $report" }
     set file [open $report]
     set text [read $file]
     close $file

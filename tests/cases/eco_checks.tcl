@@ -65,12 +65,15 @@ read_def $cases/eco_banned.def
 # the cells that fail the padding, from the placement check's report: the report of one ECO round
 # (eco_padding.json, written by check_placement in an ECO-level timing round, with the cell's name
 # changed to one of eco_banned.def), a padding section without a cell, and one that names a cell
-# the design does not have. The placement check is stood in for by a copy of the case's report.
+# the design does not have. The placement check is stood in for by a copy of the case's report,
+# failing as the check does unless the case passes.
 if {![regexp {\nproc padding_failures .*?\n\}\n} $source procedure]} { error "eco_checks: no padding_failures in flow/eco.tcl" }
 eval $procedure
-proc padding_case {case} {
+proc padding_case {case {outcome fail}} {
     rename ::check_placement ::check_placement_kept
-    proc ::check_placement {args} "file copy -force [list $case] \[lindex \$args end\]"
+    set body "file copy -force [list $case] \[lindex \$args end\]"
+    if {$outcome eq "fail"} { append body "; error {DPL-0033 detailed placement checks failed}" }
+    proc ::check_placement {args} $body
     set failed [catch { padding_failures build/eco_checks_padding.json } result]
     rename ::check_placement {}
     rename ::check_placement_kept ::check_placement
@@ -92,6 +95,11 @@ expect "padding report naming a cell with escaped brackets" pass {
     if {[llength $names] != 1 || [lindex $names 0] ne $escaped_name} { error "read $names" }
 }
 odb::dbInst_destroy $escaped
+# a check that passes and still writes the markers of an earlier check (a round's report)
+expect "padding report of a check that passed" pass {
+    set names [padding_case tests/cases/eco_padding.json pass]
+    if {[llength $names]} { error "read $names" }
+}
 expect "padding section without a cell" fail { padding_case tests/cases/eco_padding_no_cell.json }
 expect "padding report naming no cell of the design" fail { padding_case tests/cases/eco_padding_unknown.json }
 
