@@ -81,6 +81,11 @@ model adds its edge to every synchronizer, the reset synchronizers aside,
 which is pessimistic for the data crossings and leaves the reset release
 without jitter.
 
+The four-state reset check (``make reset-xcheck``, commit ``4e91d86``)
+passes on the mended RTL and on the ECO level's patched copy of it
+(``RESET_DESIGN=build/bassoon_nvt_eco/design.json``): no unknown output
+from reset to 14,214 ns in either.
+
 Sign-off's bench and the jitter model
 -------------------------------------
 
@@ -184,5 +189,81 @@ flow's extraction of this database::
 
     eco: before, shift: setup 3.018 ns (tns 0.000), hold -0.142 ns (tns -0.345), 2346 slew and 0 capacitance misses, 61 register clock pins over 150 ps at tt_025C_1v80 (worst 0.227 ns)
 
+A sign-off trial on the routed database (``signoff run
+signoff/bassoon_nvt.toml -D final=8_drt --only
+slack,clocks,electrical,antenna,parasitics --out build/signoff/trial_route
+-j 4``, alongside the first ECO round) read what the rounds are for::
+
+    FAIL  antenna      10 nets break an antenna rule (worst _27624_ on met3, ratio 566.53, at most 400)
+    FAIL  electrical   slew at ss_100C_1v60: 2344 pins over; worst ANTENNA_3467/DIODE 2.776 ns (at most 0.5)
+    PASS  parasitics
+    FAIL  slack        setup +0.351 ns; hold/func/ss_100C_1v60 -0.13904 ns, u_regs.mem_wdata[13] to
+                       g_512x32[2].u_stats.u_macro/din0[13]; 7 of 8829 endpoints miss at ff_n40C_1v95
+    FAIL  clocks       port_skew/func/ss_100C_1v60/pclk 1.4072 ns (at most 0.6), u_bridge.prdata[3] at 2.89,
+                       mean 1.483, 12 of 78 port registers over; clock slew 227.05 ps at tt_025C_1v80
+                       (at most 150), 61 of 4427 pins over
+
+The same kinds of miss as on the former layout's route: hold at the SRAM
+inputs, antennas, the slew of long nets, and ``pclk`` registers far from
+their splits; each is a target of one of the nine rounds below, so the
+chain is kept whole.
+
 ``make final`` (the nine ECO rounds from ``9_eco`` to ``9_eco_margin``,
-10 threads each) started on it at 04:25.
+10 threads each) started on it. Its first round repaired hold (``func``
+hold -0.142 to +0.050 ns on the flow's extraction, setup +0.355 ns, 401 slew
+misses) and stopped at legalization::
+
+    Error: eco.tcl, 762 eco: no cell clkbuf_1_0__f_u_regs.g_factor\\[46\\].factor_clk of the padding report
+
+The placement check's JSON report writes each backslash of an escaped
+instance name as two, and ``padding_failures`` looked the name up as
+written. None of the former layout's padding failures had such a name.
+Commit ``4e91d86`` reads the names as JSON strings; ``make eco-checks`` has
+a case with such a name (``tests/cases/eco_padding_escaped.json``) that
+fails on the script before the change and passes after. The round then
+legalized the 137 cells of the report (the new cells over others among
+them) and went on to route. Its detailed routing stopped once on a pin
+without an access point (``u_regs.g_factor[29].factor[2]$_DFF_PN0_/RESET_B``,
+net cleared, routed again in a new session, 801 s), and its two antenna
+rounds each reported "8 diodes beside tie cells placed again", the same
+eight, none of them next to a ``conb_1``. A scratch session on the round's
+checkpoint (``9_eco_grt.odb``, written after legalization) found the cause:
+``check_placement`` passed there and still wrote a report with 137 overlap
+and 137 padding failures, the legalization step's, because the check
+writes its report from the database's ``DPL`` marker category (457 markers
+stored in the checkpoint) and writes it on a pass too. With the category
+destroyed first, the check passed and wrote no report. A stale report
+would have sent later rounds to legalize cells that are legal, and stopped
+a round on any such cell that a step had removed. Commit ``719ffe8``
+destroys the markers before each padding check and reads the report only
+when the check fails; ``make eco-checks`` has a case of a passing check
+with a round's report, which fails on the script before the change and
+passes after. The round was stopped in its second antenna round and
+``make final`` started again at 05:47 from the routed database.
+
+The first three rounds (``make final`` from commit ``719ffe8``, 10 threads;
+logs ``build/bassoon_nvt/logs/9_eco*.log``; figures on the flow's
+extraction at ss_100C_1v60 for setup, hold the worst of the corners)::
+
+    9_eco         183 cells added, 236 resized, 29 moved, 1003 rewired, 1839 nets changed, 99.8% in place
+                  0 DRC markers, 1 antenna violation
+                  func: setup 0.381 ns, hold 0.022 ns, 753 slew misses, 0 register clock pins over 150 ps
+    9_eco_clock   clock_split_41 to _44 moved to pclk drivers 87 to 231 um away (were 383 to 545 um)
+                  17 added, 26 resized, 3 moved, 182 rewired, 289 nets changed, 100.0% in place
+                  0 DRC markers, 0 antenna violations
+                  func: setup 0.383 ns, hold 0.022 ns, 626 slew misses, 15 register clock pins over 150 ps (worst 0.181 ns)
+    9_eco_timing  3 added, 1 resized, 1 moved, 58 rewired, 23 nets changed
+                  0 DRC markers, 0 antenna violations
+                  func: setup 0.384 ns, hold 0.022 ns, 609 slew misses, 15 register clock pins over 150 ps (worst 0.182 ns)
+
+The slew misses and the clock pins over 150 ps are the targets of the
+electrical, slew and repeater rounds that follow. At this record's commit
+``9_eco_electrical`` was in its antenna rounds, and ``9_eco_slew``,
+``9_eco_repeat`` to ``9_eco_repeat3`` and ``9_eco_margin`` had not run; no
+sign-off run has been made on a database of these rounds. The ECO level's
+rounds (``make eco-level``) start from the frozen level's final database
+and have not run on the new layout.
+
+Not run for this record: the sign-off of either level on the new layout,
+``make own-checks``, ``make handoff``, and the ``--release`` runs.
+

@@ -462,3 +462,30 @@ over the core.
      - 0
      - 0 markers, 10 antenna nets
      - 50%
+   * - ``21_reset_mends`` (c)
+     - 1
+     - ECO round ``9_eco`` on the route (``make final`` at ``719ffe8``), flow's extraction
+     - +0.381
+     - 0
+     - +0.022
+     - not read
+     - 0 markers, 1 antenna net
+     - 50%
+   * - ``21_reset_mends`` (d)
+     - 1
+     - ECO round ``9_eco_clock`` (four ``pclk`` splits moved)
+     - +0.383
+     - 0
+     - +0.022
+     - not read
+     - 0 markers, 0 antenna nets
+     - 50%
+   * - ``21_reset_mends`` (e)
+     - 1
+     - ECO round ``9_eco_timing``; 609 slew misses left for the electrical rounds
+     - +0.384
+     - 0
+     - +0.022
+     - not read
+     - 0 markers, 0 antenna nets
+     - 50%

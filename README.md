@@ -136,10 +136,13 @@ the top edge of the stats macros: their met2 and met4 obstructions reached
 macro top edges 0.3 um above the 6.9 um gcell grid instead of 0.8 um. `make
 route` at that commit routed the frozen level with no overflow, 0 DRC
 markers and 10 antenna nets (`func` setup +0.415 ns, hold -0.110 ns at
-ff_n40C_1v95 on the flow's extraction), and `make final` runs its nine ECO
-rounds on it; those rounds, the ECO level's rounds (`make eco-level`) and
-the sign-off of both levels have not finished at this commit
-(`runs/21_reset_mends.rst`).
+ff_n40C_1v95 on the flow's extraction). `make final` runs its nine ECO
+rounds on it; at this commit the first three (`9_eco`, `9_eco_clock`,
+`9_eco_timing`, from commit `719ffe8`) have run, with 0 DRC markers, 0
+antenna nets, setup +0.384 ns and hold +0.022 ns on the flow's extraction
+and 609 slew misses left for the electrical and repeater rounds. The later
+rounds, the ECO level's rounds (`make eco-level`) and the sign-off of both
+levels have not run on the new layout (`runs/21_reset_mends.rst`).
 
 **Release 1.0.** Release 1.0 is the flow of commit `01bb2ac` (every input of
 `make signoff`), with the records that name its figures; commit `50be425`
