@@ -12,7 +12,7 @@ a per-symbol report.
 
 ![Routed Bassoon-NVT](doc/images/route.png)
 
-*The routed layout from `make final` (picture written by `flow/finish.tcl`):
+*The routed layout from `make final` at commit `b14fe8f`, before the reset mends (picture written by `flow/finish.tcl`):
 stats macros along the north, history macros along the south, the two class
 macros in the band toward the east, and the logic between the rows. Signals
 use met1 to met4, and the supply grid met4 and met5.*
