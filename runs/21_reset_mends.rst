@@ -241,7 +241,7 @@ with a round's report, which fails on the script before the change and
 passes after. The round was stopped in its second antenna round and
 ``make final`` started again at 05:47 from the routed database.
 
-The first three rounds (``make final`` from commit ``719ffe8``, 10 threads;
+The first four rounds (``make final`` from commit ``719ffe8``, 10 threads;
 logs ``build/bassoon_nvt/logs/9_eco*.log``; figures on the flow's
 extraction at ss_100C_1v60 for setup, hold the worst of the corners)::
 
@@ -256,9 +256,15 @@ extraction at ss_100C_1v60 for setup, hold the worst of the corners)::
                   0 DRC markers, 0 antenna violations
                   func: setup 0.384 ns, hold 0.022 ns, 609 slew misses, 15 register clock pins over 150 ps (worst 0.182 ns)
 
-The slew misses and the clock pins over 150 ps are the targets of the
-electrical, slew and repeater rounds that follow. At this record's commit
-``9_eco_electrical`` was in its antenna rounds, and ``9_eco_slew``,
+    9_eco_electrical  324 added, 11 resized, 1 moved, 460 rewired, 303 removed, 2126 nets changed, 99.5% in place
+                  0 DRC markers, 0 antenna violations
+                  func: setup -0.021 ns (tns -0.069), hold -0.016 ns (tns -0.016), 289 slew misses,
+                  15 register clock pins over 150 ps (worst 0.188 ns)
+
+The slew misses, the clock pins over 150 ps and the small setup and hold
+misses that the electrical round left are the targets of the slew and
+repeater rounds that follow, each of which repairs setup and hold again.
+At this record's commit ``9_eco_slew`` was running, and
 ``9_eco_repeat`` to ``9_eco_repeat3`` and ``9_eco_margin`` had not run; no
 sign-off run has been made on a database of these rounds. The ECO level's
 rounds (``make eco-level``) start from the frozen level's final database

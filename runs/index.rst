@@ -489,3 +489,12 @@ over the core.
      - not read
      - 0 markers, 0 antenna nets
      - 50%
+   * - ``21_reset_mends`` (f)
+     - 1
+     - ECO round ``9_eco_electrical``; 289 slew misses left for the slew and repeater rounds
+     - -0.021
+     - -0.069
+     - -0.016
+     - not read
+     - 0 markers, 0 antenna nets
+     - 50%

@@ -137,10 +137,10 @@ macro top edges 0.3 um above the 6.9 um gcell grid instead of 0.8 um. `make
 route` at that commit routed the frozen level with no overflow, 0 DRC
 markers and 10 antenna nets (`func` setup +0.415 ns, hold -0.110 ns at
 ff_n40C_1v95 on the flow's extraction). `make final` runs its nine ECO
-rounds on it; at this commit the first three (`9_eco`, `9_eco_clock`,
-`9_eco_timing`, from commit `719ffe8`) have run, with 0 DRC markers, 0
-antenna nets, setup +0.384 ns and hold +0.022 ns on the flow's extraction
-and 609 slew misses left for the electrical and repeater rounds. The later
+rounds on it; at this commit the first four (`9_eco` to
+`9_eco_electrical`, from commit `719ffe8`) have run, with 0 DRC markers and
+0 antenna nets; the fourth left setup -0.021 ns, hold -0.016 ns and 289
+slew misses on the flow's extraction for the slew and repeater rounds. The later
 rounds, the ECO level's rounds (`make eco-level`) and the sign-off of both
 levels have not run on the new layout (`runs/21_reset_mends.rst`).
 
