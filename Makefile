@@ -102,9 +102,9 @@ $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/cl
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
 
-# The final stage streams the last ECO round, the edge-margin round below, under the names that
+# The final stage streams the last ECO round, the clock-leaf round below, under the names that
 # sign-off reads.
-FROZEN_FINAL := 9_eco_margin
+FROZEN_FINAL := 9_eco_leaves
 $(STAMPS)/6_final.sha: $(BUILD)/$(FROZEN_FINAL).odb FORCE
 	$(call stamp,$(BUILD)/$(FROZEN_FINAL).odb flow/finish.tcl $(SESSION) $(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py \
 	    $(KIT_VIEWS),THREADS=$(THREADS) FINISH_SOURCE=$(FROZEN_FINAL))
@@ -170,9 +170,17 @@ $(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELE
 # The edge-margin round keeps the setup margin that doc/plan.rst ("Margin for the update") sets on
 # the paths from the decoder inputs for the kit update's cost: it rebuilds the fanout trees of the
 # select nets under llr_out_ready (flow/eco_fanout.tcl) and repairs against the decoder inputs' input
-# delay raised by 0.35 ns (runs/19_edge_margin.rst). make final streams it (FROZEN_FINAL).
+# delay raised by 0.35 ns (runs/19_edge_margin.rst).
 MARGIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.35 ECO_FANOUT_TREES=1
 $(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl,$(ROUND_THREADS)))
+
+# The clock-leaf round hangs the pclk splits that sit on a leaf net whose registers miss the clock
+# slew limit at tt_025C_1v80 on another driver of the same level, about as near
+# (flow/eco_leaves.tcl, runs/21_reset_mends.rst), and puts repeaters on the routed paths of the nets
+# still over the slew limit with the second repeater round's settings. make final streams it
+# (FROZEN_FINAL).
+LEAF_SETTINGS := $(REPEAT_FIT_SETTINGS) ECO_STEP=eco_leaves.tcl
+$(eval $(call eco_round,9_eco_leaves,9_eco_margin,$(LEAF_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl flow/eco_leaves.tcl,$(ROUND_THREADS)))
 
 # The repeater-chain round, a trial that make final does not stream: it rebuilds the buffer chains
 # on the worst decoder-input paths with the repeater count and size that give the best setup on
