@@ -102,9 +102,9 @@ $(eval $(call stage,6_cts,cts,5_dpl,$(CONSTRAINTS) flow/stage_timing.tcl flow/cl
 $(eval $(call stage,7_grt,route_global,6_cts,$(CONSTRAINTS) flow/stage_timing.tcl flow/clock_chains.tcl))
 $(eval $(call stage,8_drt,route_detail,7_grt,$(CONSTRAINTS) flow/stage_timing.tcl))
 
-# The final stage streams the last ECO round, the clock-leaf round below, under the names that
+# The final stage streams the last ECO round, the clock-tree round below, under the names that
 # sign-off reads.
-FROZEN_FINAL := 9_eco_leaves
+FROZEN_FINAL := 9_eco_clock_tree
 $(STAMPS)/6_final.sha: $(BUILD)/$(FROZEN_FINAL).odb FORCE
 	$(call stamp,$(BUILD)/$(FROZEN_FINAL).odb flow/finish.tcl $(SESSION) $(CONSTRAINTS) flow/stage_timing.tcl flow/stream_gds.py \
 	    $(KIT_VIEWS),THREADS=$(THREADS) FINISH_SOURCE=$(FROZEN_FINAL))
@@ -174,13 +174,14 @@ $(eval $(call eco_round,9_eco_repeat3,9_eco_repeat2,$(REPEAT_FIT_SETTINGS),$(ELE
 MARGIN_SETTINGS := ECO_CORNER_RC=1 ECO_EDGE_MARGIN=0.35 ECO_FANOUT_TREES=1
 $(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_fanout.tcl,$(ROUND_THREADS)))
 
-# The clock-leaf round hangs the pclk splits that sit on a leaf net whose registers miss the clock
-# slew limit at tt_025C_1v80 on another driver of the same level, about as near
-# (flow/eco_leaves.tcl, runs/21_reset_mends.rst), and puts repeaters on the routed paths of the nets
-# still over the slew limit with the second repeater round's settings. make final streams it
-# (FROZEN_FINAL).
-LEAF_SETTINGS := $(REPEAT_FIT_SETTINGS) ECO_STEP=eco_leaves.tcl
-$(eval $(call eco_round,9_eco_leaves,9_eco_margin,$(LEAF_SETTINGS),$(ELECTRICAL_INPUTS) flow/eco_sizing.tcl flow/eco_repeat.tcl flow/eco_leaves.tcl,$(ROUND_THREADS)))
+# The clock-tree round mends what the clock and repeater rounds left in the clock trees
+# (flow/eco_clock_tree.tcl, runs/21_reset_mends.rst): pclk splits taken off a leaf net whose
+# registers miss the clock slew limit, pclk splits behind repeaters hung on the nearest driver of
+# their level, a repeater behind a third-level clk buffer hung beside it, and clock buffers left
+# without loads taken out; it then repairs as the first round does, without useful skew. make final
+# streams it (FROZEN_FINAL).
+CLOCK_TREE_SETTINGS := ECO_CORNER_RC=1 ECO_STEP=eco_clock_tree.tcl
+$(eval $(call eco_round,9_eco_clock_tree,9_eco_margin,$(CLOCK_TREE_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_clock_tree.tcl,$(ROUND_THREADS)))
 
 # The repeater-chain round, a trial that make final does not stream: it rebuilds the buffer chains
 # on the worst decoder-input paths with the repeater count and size that give the best setup on
