@@ -181,7 +181,7 @@ $(eval $(call eco_round,9_eco_margin,9_eco_repeat3,$(MARGIN_SETTINGS),$(ECO_ROUN
 # without loads taken out; it then repairs as the first round does, without useful skew. make final
 # streams it (FROZEN_FINAL).
 CLOCK_TREE_SETTINGS := ECO_CORNER_RC=1 ECO_STEP=eco_clock_tree.tcl
-$(eval $(call eco_round,9_eco_clock_tree,9_eco_margin,$(CLOCK_TREE_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_clock_tree.tcl,$(ROUND_THREADS)))
+$(eval $(call eco_round,9_eco_clock_tree,9_eco_margin,$(CLOCK_TREE_SETTINGS),$(ECO_ROUND_INPUTS) flow/eco_electrical.tcl flow/spef_drop.py flow/eco_sizing.tcl flow/eco_repeat.tcl flow/eco_clock_tree.tcl,$(ROUND_THREADS)))
 
 # The repeater-chain round, a trial that make final does not stream: it rebuilds the buffer chains
 # on the worst decoder-input paths with the repeater count and size that give the best setup on
