@@ -36,6 +36,37 @@
 source flow/eco_sizing.tcl
 source flow/eco_repeat.tcl
 
+# flow/eco.tcl gives a step's nets to the global router by touching them once the router follows
+# changes (touch_nets). The router then takes up only the nets it holds, and it held no
+# fanout_1027_out22045: a scratch session on the final database that touched it, or every pin of
+# it, had the router reroute 0 nets, while a net built anew after the router's start, with the same
+# pins and name, was routed (83 guides). So, for this step's round, a net without wire or guide is
+# built anew at that point in place of being touched; every other net is touched as before.
+rename ::touch_nets ::touch_nets_of_flow
+proc ::touch_nets {names} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] || [llength [$net getITerms]] < 2} {
+            lappend touched $name
+            continue
+        }
+        set iterms [$net getITerms]
+        set fresh [odb::dbNet_create $block ${name}_anew]
+        $fresh setSigType [$net getSigType]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
+        puts "eco_clock_tree: $name built anew for the router"
+    }
+    ::touch_nets_of_flow $touched
+}
+
 # Worst slew in ns at the typical corner over the input loads of a net, or with registers set over
 # the clock pins of its registers alone, or 0 if there is none.
 proc leaf_slew {net registers} {
