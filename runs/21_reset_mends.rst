@@ -273,3 +273,178 @@ and have not run on the new layout.
 Not run for this record: the sign-off of either level on the new layout,
 ``make own-checks``, ``make handoff``, and the ``--release`` runs.
 
+
+Slew, repeater and edge-margin rounds
+-------------------------------------
+
+``make final`` went on from ``9_eco_slew`` (commit ``6b21cf8``, 10 threads
+each). The ``before`` rows are each round's own extraction at each
+corner's RC, the ``after`` rows the flow's single nominal extraction
+(``build/bassoon_nvt/reports/9_eco_*_summary.txt``)::
+
+    9_eco_slew     261 added, 7 resized, 63 removed, 529 nets changed, 99.9% in place, 0 DRC, 0 antenna
+                   before: setup -0.070 ns, hold +0.019 ns, 216 slew misses; after: +0.092, -0.103, 288
+    9_eco_repeat   74 added, 49 resized, 11 moved, 310 nets changed, 0 DRC, 0 antenna
+                   before: setup +0.059 ns, hold -0.042 ns, 182 slew misses; after: +0.088, -0.088, 128
+    9_eco_repeat2  18 added, 3 resized, 66 nets changed, 0 DRC, 0 antenna
+                   before: setup +0.057 ns, hold -0.054 ns, 31 slew misses; after: +0.088, -0.206, 90
+    9_eco_repeat3  10 added, 2 resized, 43 nets changed, 0 DRC, 0 antenna
+                   before: setup +0.056 ns, hold -0.162 ns, 4 slew misses; after: +0.088, +0.029, 94
+    9_eco_margin   43 added, 7 resized, 1 moved, 55 removed, 996 nets changed, 0 DRC, 0 antenna
+                   before: setup +0.127 ns, hold +0.054 ns, 4 slew misses; after: +0.101, +0.029, 94
+
+Every round read 15 register clock pins over 150 ps at tt_025C_1v80
+(worst 0.182 to 0.189 ns), all on one net.
+
+Clock slew of the bridge leaf
+-----------------------------
+
+A scratch session on ``9_eco_electrical.odb`` with the slew round's
+extraction listed the 15 pins: the bridge registers on
+``clknet_3_4_0_apb_pclk`` (clkbuf_16, 19 loads, 0.05 pF of pins and
+0.10 pF of wire over a box of 317 by 76 um). ``9_eco_clock`` had hung
+``clock_split_42`` to ``_44``, 130 to 170 um east of that driver, on it,
+while its registers lie up to 150 um west; the driver's output read
+0.172 ns and its input 0.199 ns. Two other drivers of the level,
+``clknet_3_6_0`` and ``clknet_3_7_0``, stand as near to those splits
+(186 to 233 um against 186 to 231 um) with loads at 0.096 and 0.111 ns.
+Two drivers of the level, ``clkbuf_3_2_0_apb_pclk`` and ``_3_3_0``, drove
+nothing since the clock moves.
+
+A trial round with the leaf step alone (``ECO_STEP`` with the first
+version of the step, on ``9_eco_electrical.odb``, 4 threads, build folder
+``/var/cache/bassoon_nvt/trial_leaves``) moved the three splits to
+``clknet_3_7_0_apb_pclk`` and routed with 0 DRC markers and 0 antenna nets;
+on the flow's extraction it read 0 register clock pins over 150 ps (worst
+0.141 ns), setup +0.063 ns and hold +0.039 ns.
+
+The step was first put in a repeater round after ``9_eco_margin``
+(commit ``0705efa``). That round stopped after its repeaters::
+
+    Error: eco.tcl, 770 spef_drop: 0 nets dropped from build/bassoon_nvt/9_eco_leaves_kept_ss_100C_1v60.spef, 12 not in it
+
+since a round with a step estimates the changed nets once for the step and
+the repeater branch estimates them again from the SPEFs that the first
+estimate wrote, to the same files. ``flow/eco.tcl`` was left as it is
+(every round's stamp holds it); the step now runs in a round that repairs
+as the first round does.
+
+Sign-off trial on the edge-margin round
+---------------------------------------
+
+``signoff run signoff/bassoon_nvt.toml -D final=9_eco_margin --only
+slack,clocks,electrical,antenna --out build/signoff/trial_margin_new -j 4``::
+
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   slew at ss_100C_1v60: 6 pins over; worst _54569_/B1 0.5056 ns (at most 0.5)
+    PASS  slack        45 of 45 items passed
+    FAIL  clocks       port_skew/func/ss_100C_1v60/pclk: 1.9673 ns (at most 0.6), u_bridge.prdata[3] at 3.444, mean 1.477; 3 of 78 port registers over
+                       port_skew/func/ss_100C_1v60/clk: 0.55345 ns (at most 0.5), u_report.rpt_data[3] at 5.465, mean 4.912; 14 of 425 port registers over
+                       slew/func/tt_025C_1v80: 182.77 ps (at most 150), u_bridge.wdata_hold[24]; 15 of 4427 pins over
+    figures: setup_slack_ns=0.0533 hold_slack_ns=0.054291
+
+A scratch session on ``9_eco_margin.odb`` traced both port-register
+misses to the repeater rounds. ``u_bridge.prdata[3]`` and ``[9]`` hang on
+``clock_split_48``, next to them at (1725, 1999) um, which the electrical
+rounds' clock move had put behind ``clock_split_41`` on
+``clknet_3_6_0_apb_pclk``; that net's route ran 700 um east round the
+stats macros and back, and the repeater rounds put ``eco_repeat_85``,
+``eco_repeat_1`` (at (2358, 1558) um) and ``eco_repeat_83`` on it, five
+clkbuf_16 stages in all. ``u_report.rpt_data`` hang on leaves behind
+``clock_split_20``, behind ``eco_repeat_78``, which a repeater round put on
+the net of ``clkbuf_3_7__f_clk_regs``, the only load of that buffer: one
+stage more than the other leaves of the register tree.
+
+The clock-tree step (``flow/eco_clock_tree.tcl``, commit ``c3f79f0``)
+takes all three: it moves the leaf's splits as above, hangs each pclk
+split that a repeater drives on the nearest driver of the pclk level
+(``clock_split_47`` to ``clknet_3_1_0``, 66 um; ``clock_split_48`` to
+``clknet_3_7_0``, 183 um), hangs ``eco_repeat_78`` on the input net of
+``clkbuf_3_7__f_clk_regs`` (worst slew 0.075 ns there on the estimated
+wires), and takes out the seven clock buffers left with no load
+(``clkbuf_3_7__f_clk_regs``, ``clkbuf_3_2_0_apb_pclk``,
+``clkbuf_3_3_0_apb_pclk``, ``eco_repeat_83``, ``eco_repeat_1``,
+``eco_repeat_85``, ``clock_split_41``). ``make final`` runs it as
+``9_eco_clock_tree`` after ``9_eco_margin`` and streams it.
+
+Full sign-off of the first clock-tree round, and the unrouted net
+-----------------------------------------------------------------
+
+``make final`` at commit ``c3f79f0`` ran the clock-tree round (leaf moves,
+splits behind repeaters, the hoist and the dead buffers; 0 DRC markers,
+0 antenna nets, 0 register clock pins over 150 ps on the flow's
+extraction) and streamed it. ``signoff run signoff/bassoon_nvt.toml
+--record --out build/signoff/full_new -j 10``::
+
+    PASS  slack        setup +0.067 ns, hold +0.054 ns
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  electrical   slew at ss_100C_1v60: 2 pins over; worst _56564_/C1 0.5008 ns (at most 0.5)
+    FAIL  routing      1 of 62673 signal nets open: fanout_1027_out22045
+    FAIL  parasitics   1 of 62602 loaded nets have no or partial parasitics: fanout_1027_out22045
+    FAIL  lvs          1 opens: fanout_1027_out22045 is in 29 pieces
+    SIGNOFF FAIL bassoon_nvt (not signed off): 25 passed; failed: routing, lvs, parasitics, electrical
+
+``make own-checks`` on that database passed scan shift, the reset check and
+utilization (16.4%) and failed ``check-clocks`` on review case R7 alone:
+``u_report.rpt_data[3]`` +0.351 ns off the mean ``clk`` arrival at
+ss_100C_1v60 (0.3 ns allowed; 0.55 ns before the hoist).
+
+``fanout_1027_out22045`` (a buf_12 of the edge-margin round's fanout trees
+and 28 a21oi_1 loads) has no wire and no guide in ``9_eco_margin.odb``: the
+global router never took it up, and no check of the round looks for a net
+without wire. The clock-tree step at commit ``fcad6e7`` gave every such net
+to the router by touching it, and the round again rerouted 2 nets and left
+this one without wire. A scratch session on the final database found why:
+after ``global_route -start_incremental``, touching the net or every one of
+its pins had the router reroute 0 nets, while the same pins moved to a net
+built anew after the start, renamed to the old name, were routed (83
+guides). Commit ``140eb96`` builds such a net anew in place of touching it,
+for the clock-tree round only (``flow/eco.tcl`` is held by every round's
+stamp). The same step put an inv_2 on ``_22184_`` and a buf_4 beside
+``_56563_`` for the two slow pins.
+
+Sign-off of the frozen level
+----------------------------
+
+``make final`` at commit ``140eb96`` ran the clock-tree round again with
+that step (1 cell added, 1 resized, 7 rewired, 7 removed, 29 nets changed,
+100.0% in place, 0 DRC markers, 0 antenna nets; ``before`` setup +0.085 ns,
+hold +0.054 ns, 0 slew misses, 0 register clock pins over 150 ps) and
+streamed it; ``fanout_1027_out22045`` has 71 guides and a wire on the final
+database. ``signoff run signoff/bassoon_nvt.toml --record --out
+build/signoff/full_final -j 11``::
+
+    PASS  slack        45 of 45 items passed (setup +0.067175 ns, llr_out_ready to u_scale.llr_out_data[64]; hold +0.054291 ns at ff_n40C_1v95)
+    PASS  electrical   19 of 19 items passed (worst slew 0.482 ns, an SRAM address pin at ss_100C_1v60)
+    PASS  clocks       16 of 16 items passed (port skew clk 0.362 ns, pclk 0.239 ns at ss_100C_1v60; clock slew 141 ps at tt_025C_1v80)
+    PASS  routing, parasitics, antenna, drc, lvs, power (131.3 mW), ir (0.380% VDD, 0.396% VSS), gatesim (24 of 24),
+          mutants (29 of 30, 18 of 20), coverage (99.7% lines, 98.1% branches) and 13 more
+    SIGNOFF PASS bassoon_nvt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote its 14 figures to ``runs/signoff.csv``. ``make own-checks``
+on the same database: scan shift passes (8 chains, 4,427 flip-flops), the
+reset check passes, utilization passes (16.4%), and ``check-clocks`` fails
+on review case R7 alone, ``u_report.rpt_data[3]`` +0.351 ns off the mean
+``clk`` arrival at ss_100C_1v60 (+0.251 at tt_025C_1v80, +0.200 at
+ff_n40C_1v95; ``pclk`` +0.235 ns; S1 least margin +0.204 ns). The hoist took
+that register from 0.55 to 0.36 ns at sign-off; the rest is the 450 um wire
+from ``eco_repeat_78`` to ``clock_split_20``, and no round has aimed at it.
+``make kit-cost`` on the same database::
+
+    kit_cost: decoder_inputs       +0.151     +0.054      0.097
+    kit_cost: llr_inputs           +2.982     +2.895      0.087
+    kit_cost: llr_outputs          +1.664     +1.583      0.081
+
+short of the 0.27 ns margin of ``doc/plan.rst`` on the decoder inputs. The
+hand-off views of the frozen level were rebuilt from this database with
+``full_final``'s parasitics (``make handoff-bassoon_nvt``), and ``make
+handoff-check HANDOFF_CHECK_LEVELS=bassoon_nvt`` passes.
+
+Not run for this record: ``signoff run --release`` on the frozen level,
+and everything of the ECO level on the new layout (``make eco-level``, its
+sign-off, own checks, ``check-moved``, ``check-banned`` and hand-off
+views). The step's override of ``touch_nets`` stands for the clock-tree
+round only; the other rounds still touch a step's nets, and no round
+checks for a net left without wire, so an unrouted net is first seen by
+sign-off's ``routing``, ``parasitics`` and ``lvs`` checks.

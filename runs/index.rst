@@ -498,3 +498,30 @@ over the core.
      - not read
      - 0 markers, 0 antenna nets
      - 50%
+   * - ``21_reset_mends`` (g)
+     - 1
+     - ECO rounds ``9_eco_slew`` to ``9_eco_repeat3`` and ``9_eco_margin``; 4 slew misses and 15 clock pins over 150 ps left
+     - +0.127
+     - 0
+     - +0.054
+     - not read
+     - 0 markers, 0 antenna nets
+     - 50%
+   * - ``21_reset_mends`` (h)
+     - 1
+     - ``9_eco_clock_tree`` at ``c3f79f0``; sign-off ``full_new`` failed: one net without wire, 2 slew pins
+     - +0.067
+     - 0
+     - +0.054
+     - not read
+     - 0 markers, 0 antenna nets
+     - 51%
+   * - ``21_reset_mends`` (i)
+     - 1
+     - ``9_eco_clock_tree`` at ``140eb96``, final; sign-off ``full_final`` SIGNOFF PASS; own check R7 miss (+0.351 ns)
+     - +0.067
+     - 0
+     - +0.054
+     - not read
+     - 0 markers, 0 antenna nets
+     - 51%
