@@ -441,8 +441,14 @@ hand-off views of the frozen level were rebuilt from this database with
 ``full_final``'s parasitics (``make handoff-bassoon_nvt``), and ``make
 handoff-check HANDOFF_CHECK_LEVELS=bassoon_nvt`` passes.
 
-Not run for this record: ``signoff run --release`` on the frozen level,
-and everything of the ECO level on the new layout (``make eco-level``, its
+``signoff run signoff/bassoon_nvt.toml --release --out
+build/signoff/release_frozen_new -j 6`` from a clean clone of commit
+``7a3b774`` on the same database::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS bassoon_nvt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not run for this record: everything of the ECO level on the new layout (``make eco-level``, its
 sign-off, own checks, ``check-moved``, ``check-banned`` and hand-off
 views). The step's override of ``touch_nets`` stands for the clock-tree
 round only; the other rounds still touch a step's nets, and no round
